@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through it. Each finding
+below was shown with a failing case, and the plan was changed. A second review of the plan added the cases S1 to
+S5. Each row names the bench run (``+test=NAME``), model or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With one staged write per channel, a channel offers a write only every six or seven cycles, 0.51 to 0.60
+       writes/ns against the 0.5625 that a full flit every four transmit cycles needs.
+     - high
+     - Per-channel slot streams with prefetch queues and the mask read beside the data, one slot a cycle, a write
+       every five cycles (0.72 writes/ns for four channels).
+     - ``workload``, figure ``tx_cycles_per_flit``
+   * - R2
+     - Contiguous write slots need 512 bits of one channel in one cycle, so each channel's path into the packer
+       would be 640 bits wide at the inside corner.
+     - high
+     - Channel streams interleave, at most one slot of a channel a cycle, and the header gives each slot's type and
+       channel. Each channel's path is 128 bits and a type.
+     - ``workload``; slot order checks in every run
+   * - R3
+     - With the window match registered a cycle early, a read can pass a same-address write that enters a full
+       window in the cycle the window frees, and read stale data.
+     - high
+     - The match and the outside-window test come from one cycle's registers, and an entering write is compared with
+       the waiting reads in the cycle it enters.
+     - ``ordering`` (window full, matching write admitted as it frees); pipeline model
+   * - R4
+     - A reset of one domain alone drops or cuts flits while the other side goes on, so later flits are out of frame
+       or data slots lose their command.
+     - high
+     - Either reset is a link reset with a flush handshake, a started flit is finished, a partly placed write is sent
+       again from its command, lost requests are counted, the first flit after starts with a header.
+     - ``reset_core``, ``reset_tx``
+   * - R5
+     - A toggle synchronizer for the lane order misses back-to-back writes, and after a reset of one domain the two
+       sides disagree on the order.
+     - high
+     - Each group's order bit goes through its own two-stage level synchronizer and is taken at a flit start.
+     - ``config`` (back-to-back lane-order writes), ``reset_core``, ``reset_tx``
+   * - R6
+     - Pools reloaded to the limit after a reset of one domain overrun the far end, and credits of dropped flits are
+       never returned.
+     - high
+     - Pools restart with nothing outstanding, and a return below zero is dropped and counted. S4 adds the wait for
+       ``credit_idle``.
+     - ``reset_core``, ``reset_tx``, ``credits``
+   * - R7
+     - A pool refilled and capped at its limit cannot follow a limit change in either direction.
+     - high
+     - An outstanding count for each pool, a spend allowed while count plus cost is within the current limit.
+     - ``credits`` (limits lowered and raised during traffic)
+   * - R8
+     - Each lone read closes its own flit, so flits come faster than the lanes take them and read latency grows to
+       about 90 core cycles.
+     - medium
+     - A flit closes early only when nothing can be placed and the FIFO holds no complete flit.
+     - ``light_reads`` with a latency bound
+   * - R9
+     - With a full 64-beat FIFO a read waits behind 16 flits, about 77 core cycles.
+     - medium
+     - The scheduler stalls at 12 beats.
+     - ``workload`` (read latency under load), ``backpressure``
+   * - R10
+     - A lane lag of 250 ps at SS scales to about 114 ps at FF, 4 ps above the 110 ps hold floor.
+     - medium
+     - Aim at 320 to 450 ps of lag at SS with 280 to 350 ps of ``clk_tx`` insertion at the lane registers.
+     - per-lane window report at SS and FF; output hold at FF in sign-off
+   * - R11
+     - The column above the notch holds about 40 um of logic height where 40 um is left.
+     - medium
+     - Channel 3's window and slot stream move beside the packer, and the column is checked against the synthesized
+       areas.
+     - placement run: utilization by region and congestion map
+   * - R12
+     - The throughput figure counted padded flits as full.
+     - medium
+     - Only flits with all 15 payload slots carrying requests count, over the steady window.
+     - ``workload``, figure ``tx_cycles_per_flit``
+   * - S1
+     - A channel with a read limit of 8 and ten queued reads fills 8 slots, waits for credit with two reads, and never
+       closes the flit, so the far end never sees the eight reads and never returns credit.
+     - high
+     - The flit also closes early when every waiting slot lacks credit or is held by an ordering rule.
+     - ``credits`` (read limit 8, ten reads); messages model (deadlock)
+   * - S2
+     - A write to A taken after a read of A passes the read while the read waits for credit, so the read returns the
+       new data.
+     - high
+     - A write's command slot is held while an older read of its channel is unsent.
+     - ``ordering`` (read credits exhausted, write credits free); both models
+   * - S3
+     - The second read of a two-read slot is not checked against the window and passes an older write to its address.
+     - high
+     - Every read in the prefetch queue has its own match vector and outside-window test; a two-read slot needs both
+       clear and two credits.
+     - ``ordering`` (second read matching); pipeline model
+   * - S4
+     - Pools restart at zero after a transmit reset while the far end still holds complete requests, so the far end's
+       buffers overflow and old returns are taken off new counts.
+     - high
+     - After a link reset no slot is placed until ``credit_idle`` is sampled high, and returns until then are dropped
+       without counting. Integration must drive ``credit_idle`` as the integration notes say.
+     - ``reset_tx``; messages model (outstanding never above the limit across a reset)
+   * - S5
+     - A core reset clears the FIFO write pointer while the transmit side still compares with it, so it finds
+       flits that are not there and sends an old flit again.
+     - high
+     - Neither pointer is reset by its domain's reset. The flush handshake zeroes each at a moment when the other side
+       does not use it.
+     - ``reset_core``; flush handshake model

@@ -1,0 +1,506 @@
+Interface
+=========
+
+Drumlin-RQP (top module ``drumlin_rqp``) takes read and write requests on four channel request ports in the
+``clk_core`` domain and sends them to the memory chiplet as 256-byte flits on 32 lanes of 16 bits in the ``clk_tx``
+domain. This chapter defines everything that is seen at the ports and in the configuration registers. It is the
+reference for the testbench and the reference model, and it names no internal signal except where a rule needs one.
+
+Ports
+-----
+
+All ports are synchronous to the clock named in the table. Resets are active low and may be asserted at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 900 MHz (1111 ps)
+   * - ``clk_tx``
+     - in
+     - 1
+     -
+     - transmit clock, 750 MHz (1333 ps), asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - resets the ``clk_core`` domain
+   * - ``rst_tx_n``
+     - in
+     - 1
+     - async
+     - resets the ``clk_tx`` domain
+   * - ``req<c>_valid`` (c = 0 to 3)
+     - in
+     - 1
+     - core
+     - a beat is offered on channel c
+   * - ``req<c>_cmd``
+     - in
+     - 64
+     - core
+     - request command, read in the first beat of a packet
+   * - ``req<c>_data``
+     - in
+     - 128
+     - core
+     - write data of the beat (channel 0 configuration write: bits 63 to 0)
+   * - ``req<c>_mask``
+     - in
+     - 16
+     - core
+     - byte enables of the beat's 16 bytes
+   * - ``req<c>_last``
+     - in
+     - 1
+     - core
+     - last beat of a packet
+   * - ``req<c>_ready``
+     - out
+     - 1
+     - core
+     - the channel accepts the offered beat
+   * - ``credit_valid``
+     - in
+     - 1
+     - core
+     - a credit return is offered
+   * - ``credit_channel``
+     - in
+     - 2
+     - core
+     - channel of the return
+   * - ``credit_read``
+     - in
+     - 4
+     - core
+     - read credits returned
+   * - ``credit_write``
+     - in
+     - 4
+     - core
+     - write credits returned
+   * - ``credit_data``
+     - in
+     - 6
+     - core
+     - write-data credits returned
+   * - ``credit_idle``
+     - in
+     - 1
+     - core
+     - the far end holds no request of this link and has no return left to send
+   * - ``status_valid``
+     - out
+     - 1
+     - core
+     - read-back word is valid (one cycle)
+   * - ``status_data``
+     - out
+     - 64
+     - core
+     - read-back word
+   * - ``status_tag``
+     - out
+     - 8
+     - core
+     - tag of the configuration read
+   * - ``lane_a_data``
+     - out
+     - 256
+     - ``fwd_a``
+     - lanes 0 to 15, lane l on bits 16l+15 to 16l
+   * - ``lane_a_valid``
+     - out
+     - 16
+     - ``fwd_a``
+     - valid of each lane of group A
+   * - ``lane_b_data``
+     - out
+     - 256
+     - ``fwd_b``
+     - lanes 16 to 31, lane 16+l on bits 16l+15 to 16l
+   * - ``lane_b_valid``
+     - out
+     - 16
+     - ``fwd_b``
+     - valid of each lane of group B
+   * - ``fwd_a``, ``fwd_b``
+     - out
+     - 1
+     -
+     - ``clk_tx`` forwarded with lane groups A and B
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable (0 in functional mode)
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs (0 in the RTL, driven by the chains after scan insertion)
+
+Port budgets
+------------
+
+Every budget below is defined once in ``constraints/budget.tcl``. Input and output delays of the core-side ports
+count from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - budget (functional mode)
+   * - ``req<c>_*``
+     - top
+     - 440 ps input delay and 440 ps output delay on ``clk_core``
+   * - ``credit_*``, ``status_*``
+     - left
+     - 400 ps input delay and 400 ps output delay on ``clk_core``
+   * - ``lane_a_*``
+     - notch, vertical edge
+     - 500 ps maximum and -100 ps minimum output delay on ``fwd_a``, at the pins
+   * - ``lane_b_*``
+     - notch, horizontal edge
+     - 500 ps maximum and -100 ps minimum output delay on ``fwd_b``, at the pins
+   * - every port
+     - 
+     - 2.0 ns input and output delay in scan shift (10 ns clocks)
+
+The PHY captures lane data on the rising edge of the forwarded clock that follows the launching edge. It needs
+data 500 ps before that edge and 100 ps after it.
+
+Request ports
+-------------
+
+Handshake
+~~~~~~~~~
+
+A beat is transferred at a rising edge of ``clk_core`` at which ``req<c>_valid`` and ``req<c>_ready`` are both high.
+Once ``valid`` is high it stays high, with the beat unchanged, until the beat is transferred. ``ready`` comes from a
+register and does not depend on ``valid`` in the same cycle. ``ready`` is high only when the channel can take a
+whole packet of either kind: a free write burst and a free read entry. Once the first beat of a write is taken, its
+remaining three beats are already provided for. ``ready`` is low while the ``clk_core`` logic is in reset.
+
+Packets
+~~~~~~~
+
+A packet is one beat, except a write, which is four beats (a 64-byte burst). The opcode in the first beat decides
+the framing. ``req<c>_last`` must be high on the last beat of every packet. A mismatch (``last`` high on beat 0, 1 or
+2 of a write, or low on a one-beat packet) is counted in the channel's framing error count and is otherwise
+ignored. ``cmd`` is read only in the first beat of a packet. ``data`` and ``mask`` are read only in the beats of a
+write and in a configuration write.
+
+.. list-table:: Command word ``req<c>_cmd``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 1:0
+     - opcode
+     - 0 read, 1 write, 2 configuration write, 3 configuration read
+   * - 15:2
+     - reserved
+     - ignored, and sent as zero
+   * - 23:16
+     - tag
+     - requester's tag, sent unchanged (configuration read: returned on ``status_tag``)
+   * - 63:24
+     - address
+     - 64-byte burst address (configuration: bits 31:24 are the register index)
+
+Configuration opcodes are taken only on channel 0. On channels 1 to 3 a configuration packet is dropped and
+counted as a framing error.
+
+Two requests of one channel are to the same address when their address fields (bits 63:24) are equal.
+
+Buffers
+~~~~~~~
+
+Each channel holds up to 32 writes and 64 reads that are not yet placed in a flit. A write is held until its last
+data slot is placed. A read is held until its read command slot is placed.
+
+Flits
+-----
+
+The block sends flits of 16 slots of 16 bytes. A flit is four beats of 64 bytes, sent on four consecutive
+``clk_tx`` cycles. Slot s of a flit is bytes 16(s mod 4) to 16(s mod 4)+15 of beat s div 4. Byte b of a beat is bits
+8b+7 to 8b of the 512-bit beat. Slot 0 is the header. Slots 1 to 15 are payload slots.
+
+Slot types
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - name
+     - contents
+   * - 0
+     - empty
+     - all zero
+   * - 1
+     - read command
+     - bits 63:0 the first read's command, bits 127:64 the second read's command or zero
+   * - 2
+     - write command
+     - bits 63:0 the write's command, bits 127:64 its 64-bit byte mask
+   * - 3
+     - write data
+     - 16 bytes of one beat of the write
+
+Commands are sent with the reserved bits 15:2 at zero. Bit 16k+j of a write's byte mask is ``req<c>_mask[j]`` of its
+beat k. The four data slots of a write carry its beats 0 to 3 in order.
+
+Header slot
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 4p-3:4p-4 (p = 1 to 15)
+     - slot p: bits 1:0 type, bits 3:2 channel
+   * - 59+p
+     - slot p holds two reads (read command slots only)
+   * - 82:75
+     - flit sequence number, 0 for the first flit after a link reset, counting modulo 256
+   * - 127:83
+     - zero
+
+An empty slot has type 0 and channel 0.
+
+Slot order
+~~~~~~~~~~
+
+Payload slots are filled in order: slot 1 of a flit first, and a flit's slots before those of the next flit. The
+place of a slot in this order is its position. Each channel's slots form a stream of their own, and the streams of
+the four channels are interleaved. Within one channel:
+
+#. Reads are sent in the order in which they were taken. A read command slot carries the channel's oldest unsent
+   read, and its second read is the next one.
+#. Writes are sent in the order in which they were taken. A write's command slot comes after the last data slot of
+   the channel's previous write, and its four data slots follow it in order. Every data slot of channel c belongs
+   to the write of channel c whose command slot was sent last.
+#. A read's slot never comes before the last data slot of an older write of its channel to the same address.
+#. A write's command slot never comes before the slot of an older read of its channel.
+#. Otherwise a read may come before an older write. Whether it does is free.
+
+A read is older than a write when it was taken before the write's first beat. The order between channels is free.
+Read command slots and write data slots of one channel may be interleaved, so that a write may continue into the
+next flit.
+
+Credits
+~~~~~~~
+
+The far end's buffers are counted in three pools for each channel. Each pool holds an outstanding count and has a
+limit in the channel's limit register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pool
+     - spent by
+     - cost
+   * - read
+     - a read command slot
+     - one for each read in it
+   * - write
+     - a write command slot
+     - one
+   * - write data
+     - a write command slot
+     - four
+
+A slot is placed only if, for each pool that it spends, the count at the start of the cycle plus the cost is at most
+the limit. A change of limit in either direction takes effect for the next decision, so a lowered limit blocks
+spends until returns bring the count below it.
+
+A credit return is taken at each rising edge of ``clk_core`` at which ``credit_valid`` is high. It lowers the
+channel's three counts by ``credit_read``, ``credit_write`` and ``credit_data``. A return larger than the pool's
+count at the start of the cycle is dropped for that pool alone, and counted in the channel's dropped-return count.
+A spend and a return in the same cycle both take effect (the count becomes count + cost - return).
+
+Flit closing
+~~~~~~~~~~~~
+
+Up to four payload slots are placed in one ``clk_core`` cycle, at most one from each channel. A flit is closed when
+its 15 payload slots are filled. It is also closed early, with its remaining slots empty, in a cycle in which it
+holds at least one payload slot, no slot can be placed (nothing waits, or every waiting slot lacks credit or is held
+by an ordering rule) and the crossing FIFO holds no complete flit that the transmit side has not finished. Placing
+stops while the crossing FIFO holds 12 beats or more.
+
+Among channels that can place a slot, reads go before writes within each channel as the priority register says.
+When more channels can place a slot than there are free slots in the beat (three in the header beat), the channels
+take turns, so that no channel is left out of two header beats in a row while it has a slot to place.
+
+Lanes
+~~~~~
+
+A flit is sent only when all four of its beats are in the crossing FIFO, on four consecutive ``clk_tx`` cycles. All
+32 lane valids are high in those cycles and low otherwise. While valid is low, lane data is zero. Lane l of group A
+(l = 0 to 15) carries beat bytes 2l (bits 7:0 of the lane) and 2l+1 (bits 15:8) in normal order, and bytes 2(15-l)
+and 2(15-l)+1 in reversed order. Lane l of group B carries bytes 32+2l and 33+2l in normal order, and 32+2(15-l) and
+33+2(15-l) in reversed order. The order of each group is its bit in the lane-order register, taken at the start of
+each flit, so all four beats of a flit use one order. A new order is used by every flit that starts four or more
+``clk_tx`` cycles after the register update, and by no flit that starts before the update. A flit that starts in
+between may use either order.
+
+Latency
+~~~~~~~
+
+With the link idle and credits available, a read reaches the lane pins within 16 ``clk_core`` cycles of its
+ingress register. The time is measured from the first ``clk_core`` edge after the transfer (the edge that loads the
+ingress register) to the ``clk_tx`` edge that launches the read's beat onto the lanes, and is given in core cycles,
+rounded up. This is the figure ``read_latency``.
+
+Throughput
+~~~~~~~~~~
+
+With writes offered on all four channels and credits returned promptly, the block sends a full flit (all 15 payload
+slots carrying requests) every four ``clk_tx`` cycles on average. This is the figure ``tx_cycles_per_flit``.
+
+Configuration and status
+------------------------
+
+A configuration packet is one beat on channel 0. A configuration write takes register index ``cmd[31:24]`` and
+value ``data[63:0]``. A configuration read returns the register on the status port. Neither takes a flit slot or a
+credit.
+
+A configuration write transferred at edge n updates its register at edge n+2, and decisions from then on use the
+new value. A configuration read transferred at edge n drives ``status_valid`` high for the one cycle after edge n+2,
+with ``status_data`` the register's value after every configuration write transferred before edge n and
+``status_tag`` the read's tag. ``status_data`` and ``status_tag`` hold their values while ``status_valid`` is low,
+and are zero after a core reset. Writes to read-only or undefined indexes are ignored. Reads of undefined indexes
+return zero, and unused bits read as zero.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - index
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00 + c
+     - ``LIMIT<c>``
+     - read-write
+     - 0x402010
+     - 7:0 read limit, 15:8 write limit, 23:16 write-data limit
+   * - 0x04
+     - ``PRIORITY``
+     - read-write
+     - 24
+     - 5:0 write threshold T
+   * - 0x05
+     - ``LANE_ORDER``
+     - read-write
+     - 0
+     - 0 group A reversed, 1 group B reversed
+   * - 0x08 + c
+     - ``COUNT<c>``
+     - read-only
+     - 0
+     - 15:0 lost requests, 23:16 dropped returns, 31:24 framing errors
+   * - 0x0C + c
+     - ``OUTSTANDING<c>``
+     - read-only
+     - 0
+     - 7:0 read, 15:8 write, 23:16 write-data outstanding count
+   * - 0x10
+     - ``LINK``
+     - read-only
+     - 
+     - 0 link reset in progress, 1 waiting for ``credit_idle``
+
+The counts in ``COUNT<c>`` stop at their largest value. The reset limits are 16 reads, 32 writes and 64 write-data
+slots.
+
+Read priority. When a channel can place both a read and a write slot (a write command or data slot) in a cycle, it
+places the read, unless its buffer holds T or more writes, in which case it places the write. T = 0 puts writes
+first, and any T above 32 puts reads first.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_tx_n`` are asserted asynchronously and released synchronously, each by a two-stage reset
+synchronizer of its own domain. A reset of either domain is a link reset. The far end is expected to drop every
+request that it has received only partly when the lanes stop, and to keep and complete the rest.
+
+While the ``clk_core`` logic is in reset, every ``req<c>_ready`` is low, ``status_valid`` is low and the credit-return
+bus is ignored. While the ``clk_tx`` logic is in reset, every lane valid is low and lane data is zero.
+
+A link reset runs a flush between the two domains:
+
+#. The core side stops placing slots and stops writing the crossing FIFO. Its FIFO write pointer is held.
+#. The transmit side finishes a flit that it has started, since all four of its beats are in the FIFO, and then
+   starts no more flits.
+#. The core side empties the FIFO (the flits not yet sent are dropped), resets the scheduler, the slot streams, the
+   packer and the beat register, and sets the flit sequence number to 0.
+#. Both sides start again. The first flit after a link reset starts with its header.
+
+A reset of ``clk_core`` resets the whole core domain. Buffers are emptied, registers take their reset values and the
+counts restart at zero. The transmit side finishes its started flit and drops the rest.
+
+A reset of ``clk_tx`` alone cuts the flit on the lanes. The core side keeps its buffers and registers. A write whose
+slots were only partly placed in flits that were sent (or not placed at all) is sent again from its command slot.
+A request whose slots were all placed, but not all in flits that were sent whole, is lost, and counted in the
+channel's lost-request count. A flit counts as sent once all four of its beats have been on the lanes.
+
+After every link reset each credit pool restarts with nothing outstanding, and no slot is placed until
+``credit_idle`` has been sampled high. Returns up to and including that cycle are dropped and not counted, since
+they belong to requests sent before the reset. Integration must drive ``credit_idle`` high only while the far end holds
+no request of this link and has no return left to send.
+
+A port transfer in the first cycle after a reset ends is taken as usual.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a read and an older write of one channel to the same address
+     - the read's slot comes after the write's last data slot
+   * - a write and an older read of one channel to the same address (or any address)
+     - the write's command slot comes after the read's slot
+   * - a read and an older write of one channel to different addresses
+     - order free
+   * - requests of different channels to one address
+     - order free; the far end orders them if it must
+   * - two channels for the last free slot of a beat
+     - one of them, in turns; order free
+   * - a credit return in the cycle of a spend
+     - the spend is judged on the count at the start of the cycle, and both take effect
+   * - a return larger than the count
+     - dropped for that pool and counted
+   * - a limit lowered below the outstanding count
+     - no spend from the pool until the count plus the cost is within the limit
+   * - a configuration write during traffic
+     - used from the decision after the register updates; the slots placed before are unaffected
+   * - a configuration read and a write to the same register in consecutive cycles
+     - each packet sees the writes transferred before it
+   * - two lane-order writes in consecutive cycles
+     - the lanes end with the second value; a flit may or may not use the first
+   * - a request in the cycle after a reset ends
+     - taken as usual

@@ -1,0 +1,24 @@
+include = "signoff/drumlin_rqp.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth/drumlin_rqp.v"
+odb = "build/flow/final/drumlin_rqp.odb"
+gds = "build/flow/final/drumlin_rqp.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/drumlin_rqp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/drumlin_rqp_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
