@@ -204,7 +204,7 @@ Packets
 A packet is one beat, except a write, which is four beats (a 64-byte burst). The opcode in the first beat decides
 the framing. ``req<c>_last`` must be high on the last beat of every packet. A mismatch (``last`` high on beat 0, 1 or
 2 of a write, or low on a one-beat packet) is counted in the channel's framing error count and is otherwise
-ignored. ``cmd`` is read only in the first beat of a packet. ``data`` and ``mask`` are read only in the beats of a
+ignored. Each beat whose ``last`` is wrong adds one to the count. ``cmd`` is read only in the first beat of a packet. ``data`` and ``mask`` are read only in the beats of a
 write and in a configuration write.
 
 .. list-table:: Command word ``req<c>_cmd``
@@ -277,7 +277,7 @@ Header slot
 
    * - bits
      - field
-   * - 4p-3:4p-4 (p = 1 to 15)
+   * - 4p-1:4p-4 (p = 1 to 15)
      - slot p: bits 1:0 type, bits 3:2 channel
    * - 59+p
      - slot p holds two reads (read command slots only)
@@ -334,10 +334,11 @@ A slot is placed only if, for each pool that it spends, the count at the start o
 the limit. A change of limit in either direction takes effect for the next decision, so a lowered limit blocks
 spends until returns bring the count below it.
 
-A credit return is taken at each rising edge of ``clk_core`` at which ``credit_valid`` is high. It lowers the
-channel's three counts by ``credit_read``, ``credit_write`` and ``credit_data``. A return larger than the pool's
-count at the start of the cycle is dropped for that pool alone, and counted in the channel's dropped-return count.
-A spend and a return in the same cycle both take effect (the count becomes count + cost - return).
+A credit return is sampled at each rising edge of ``clk_core`` at which ``credit_valid`` is high. It lowers the
+channel's three counts by ``credit_read``, ``credit_write`` and ``credit_data`` at the next edge, together with the
+spends decided in the cycle between, so the count becomes count + cost - return. A return larger than the pool's
+count in that cycle is dropped for that pool alone, and adds one to the channel's dropped-return count for each
+pool dropped. The decision in that cycle is judged on the count before the return.
 
 Flit closing
 ~~~~~~~~~~~~
@@ -346,7 +347,9 @@ Up to four payload slots are placed in one ``clk_core`` cycle, at most one from 
 its 15 payload slots are filled. It is also closed early, with its remaining slots empty, in a cycle in which it
 holds at least one payload slot, no slot can be placed (nothing waits, or every waiting slot lacks credit or is held
 by an ordering rule) and the crossing FIFO holds no complete flit that the transmit side has not finished. Placing
-stops while the crossing FIFO holds 12 beats or more.
+stops while the crossing FIFO holds three or more committed flits (12 beats) that the transmit side has not
+finished. The beats of the open flit are not counted, since counting them would let the pointer round trip starve
+the lanes.
 
 Among channels that can place a slot, reads go before writes within each channel as the priority register says.
 When more channels can place a slot than there are free slots in the beat (three in the header beat), the channels
@@ -360,7 +363,7 @@ A flit is sent only when all four of its beats are in the crossing FIFO, on four
 (l = 0 to 15) carries beat bytes 2l (bits 7:0 of the lane) and 2l+1 (bits 15:8) in normal order, and bytes 2(15-l)
 and 2(15-l)+1 in reversed order. Lane l of group B carries bytes 32+2l and 33+2l in normal order, and 32+2(15-l) and
 33+2(15-l) in reversed order. The order of each group is its bit in the lane-order register, taken at the start of
-each flit, so all four beats of a flit use one order. A new order is used by every flit that starts four or more
+each flit, so all four beats of a flit use one order. A new order is used by every flit that starts five or more
 ``clk_tx`` cycles after the register update, and by no flit that starts before the update. A flit that starts in
 between may use either order.
 

@@ -59,63 +59,78 @@ to zero, as described below.
 Link flush
 ~~~~~~~~~~
 
-A reset of either domain starts a link flush, a handshake between the two sides of the crossing FIFO. The core side
-raises a flush request. The transmit side finishes a flit that it has started, starts no other, and acknowledges.
-The core side then waits three cycles so that the synchronized read pointer is final, records how many committed
-flits were not sent whole, sets its write pointer to zero, waits three more cycles and drops the request. The
-transmit side then sets its read pointer to zero, waits three cycles and drops the acknowledge, and both sides run
-again.
+A reset of either domain starts a link flush, a handshake between the two sides of the crossing FIFO. It is carried
+by three single-bit signals, each through its own synchronizer: the request from the core side, and the acknowledge
+and the restart from the transmit side, which never change in the same cycle. The core side's write pointer and the
+transmit side's read pointer count flits in five bits (16 flit places and a wrap bit) and cross Gray-coded. Neither
+pointer is reset by its own domain's reset. The flush zeroes both.
 
-.. list-table::
+.. list-table:: Core side (``link_flush`` is high in every state but run)
    :header-rows: 1
 
-   * - side
-     - state
+   * - state
      - action
      - next
-   * - core
-     - run
-     - commits advance the write pointer
-     - request, when the acknowledge is seen high (a transmit reset)
-   * - core
-     - request
-     - flush request high
-     - settle, when the acknowledge is seen high
-   * - core
-     - settle
-     - after three cycles, record committed minus sent flits; set the write pointer to 0; three more cycles
+   * - run
+     - a header write commits the open flit and advances the write pointer
+     - request, when the acknowledge or the restart is seen high (started by the transmit side)
+   * - request
+     - request high
+     - settle, when the acknowledge is seen high and the restart low
+   * - settle
+     - six cycles. At the end of the third, the synchronized read pointer is latched, ``flush_drop_count`` is the
+       write pointer less the read pointer (pulsed when the transmit side started the flush), and the write pointer
+       is zeroed
      - clear
-   * - core
-     - clear
-     - flush request low
-     - run, when the acknowledge is seen low
-   * - transmit
-     - run
-     - start a flit whenever one is committed; at a flush request, finish the started flit and wait three cycles
-     - acknowledged
-   * - transmit
-     - acknowledged
-     - acknowledge high, lanes idle; when the request is seen low, set the read pointer to 0 and wait three cycles
-     - run
+   * - clear
+     - request low
+     - run, when acknowledge and restart are both seen low; request, when the restart is seen high
 
-The reset state of the core side is request and that of the transmit side is acknowledged. The core side uses the
-read pointer only in run and settle, and the transmit side uses the write pointer only in run, so neither side ever
-sees the other's pointer jump. Each pointer is zeroed at least three cycles of its own clock before the handshake edge
-that lets the other side use it again, which holds while every crossing path is shorter than a period of the
-receiving clock. A pointer that a reset cleared at once would make the transmit side compare a cleared write pointer
-with its old read pointer, find flits that are not there, and send an old flit again. Because the read pointer keeps
-its value through a transmit reset, the core side knows exactly which flits were sent whole, and so which requests
-were lost.
+.. list-table:: Transmit side
+   :header-rows: 1
+
+   * - state
+     - action
+     - next
+   * - run
+     - a flit starts when no request is seen and the synchronized write pointer differs from the read pointer, and
+       its four beats are read on consecutive cycles
+     - drain, when the request is seen high
+   * - drain
+     - no flit starts, the started flit finishes, then three idle cycles and the acknowledge rises
+     - acknowledged
+   * - acknowledged
+     - lanes idle
+     - release, when the request is seen low, after zeroing both pointers
+   * - release
+     - three cycles, then the acknowledge falls
+     - run
+   * - wait
+     - reached from a transmit reset, with the restart high and the acknowledge as it was. An abandoned flit's read
+       pointer returns to the count of flits sent. The acknowledge rises when the request is seen high
+     - acknowledged once the acknowledge is high and the request is seen high, or release (pointers zeroed) when the
+       request is seen low
+
+A core reset puts the core side into request, except in clear, where it stays and zeroes the write pointer again.
+The core side uses the read pointer only in run and settle, and the transmit side uses the write pointer only in
+run, so neither side ever sees the other's pointer jump. Each pointer is zeroed at least three cycles of its own
+clock before the handshake edge that lets the other side use it again, which holds while every crossing path is
+shorter than a period of the receiving clock. A pointer that a reset cleared at once would make the transmit side
+compare a cleared write pointer with its old read pointer, find flits that are not there, and send an old flit
+again (the second review, S5). Whenever the transmit side stands still, its read pointer equals the count of flits
+sent, so the core side knows exactly which requests were lost. After a core reset the transmit side may still start
+a flit until the request reaches it, at most about 5.1 ns after the reset is asserted. At power-on both resets must
+overlap for at least one edge of each clock.
 
 While the flush runs, the core side places nothing. The scheduler, slot streams, packer, beat register and header
 register return to their reset state, the write in progress goes back to its command slot and the flit sequence
 number restarts at 0. After a transmit reset the channel buffers, window, read queues and registers are kept. The
-lost requests are those whose slots were all placed, counted from the packer's record of requests completed in each
-of the 16 flit places of the FIFO.
+lost requests are counted from the packer's record of the requests completed in each of the 16 flit places of the
+FIFO, and in the open flit. The scheduler stays stopped while the record is added up, at most 16 cycles.
 
 Credit pools restart with nothing outstanding and wait until ``credit_idle`` is sampled high. A far end that still
 holds complete requests from before the reset would otherwise receive more requests than its buffers hold, and
-returns for the old requests would be taken off the counts of new ones.
+returns for the old requests would be taken off the counts of new ones (the second review, S4).
 
 Units and pipeline
 ------------------
@@ -163,65 +178,101 @@ Units and pipeline
      -
      - ``rqp_ram_128x64``, ``rqp_ram_64x64``, ``rqp_clock_gate``, ``rqp_sync``, ``rqp_reset_sync``, ``rqp_clock_forward``
 
+Slot streams
+~~~~~~~~~~~~
+
+Each channel presents its slots to the scheduler through its own slot stream, which holds a read prefetch queue of
+four reads and a write slot queue of three slots in flip-flops. Every read is written to the channel's read queue
+macro. A read that arrives while no earlier read waits in the macro or in flight enters the prefetch queue at the
+edge after its ingress register is loaded (the bypass). Other reads are fetched from the macro through an output
+register, one a cycle, while the prefetch queue has room for every read in flight.
+
+The write slot queue holds the channel's next write slots in stream order: for each write, in the order taken, the
+command slot and then the four data slots. The command slot is formed from the 64-bit byte mask in the command and
+mask macro and from the command held in the write window. A data slot is one beat from the two data macros. A write's
+slots are fetched only after its last beat is stored and while the write is in the window. The queue counts slots
+whose macro read is in flight, and three places are enough for one slot a cycle.
+
+In each cycle the stream offers the scheduler, from flip-flops, one read slot and one write slot. The read slot holds
+the channel's oldest unplaced read, and the next read too when that read is also eligible. The write slot is the head
+of the write slot queue. A link flush empties both queues, which then refill from the oldest unplaced read and from
+the command slot of the oldest write whose last data slot is not placed.
+
 Order stamps
 ~~~~~~~~~~~~
 
-Each channel numbers its writes as they are taken (an 8-bit write sequence). A read records the sequence number that
-the next write will get. A read is older than a write when the write's number is at least the read's record, in
-modulo-256 arithmetic. A channel holds at most 32 writes and 64 reads, so the numbers compared never lie 128 or more
-apart. The record travels in the reserved command bits while the read is stored and is cleared before the read is
-sent.
+Each channel counts the writes and the reads that it takes, in eight bits. A read records the number of writes taken
+before it, and a write the number of reads taken before it. A write is older than a read when its number is below
+the read's record, in modulo-256 arithmetic. A channel holds at most 32 writes and 64 reads, so the numbers compared
+never lie 128 or more apart.
 
 Write window and match
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The window holds the commands of the channel's oldest writes whose last data slot is not yet placed, at most
-``WINDOW_DEPTH`` of them, in order. The sequence number of an entry is that of the window's head plus its place.
-Writes enter in order, from the ingress when no write waits outside the window, and otherwise by reading the next
-command back from the command and mask macro.
+The write window of a channel holds the ``WINDOW_DEPTH`` oldest writes whose last data slot is not placed, with each
+write's command and order numbers. A write enters the window with its first beat when no write waits outside.
+Otherwise the oldest outside write is read back from the command and mask macro and enters when the window has room.
+A write leaves the window in the cycle after its last data slot is placed.
 
-Each read waiting in the slot stream's read prefetch queue keeps a match vector, one bit for each window entry that
-has its address and is older than the read. The vector is computed against the whole window when the read enters
-the queue, including a write that enters the window in the same cycle. It gains a bit when an older write with the
-read's address enters, and loses one when an entry leaves. A read is held while its vector is not zero, or while a
-write older than the read is still outside the window, which is known from the head's sequence number, the window's
-count and the read's record. Both come from registers of one cycle, so a write that enters the window is compared with
-every waiting read in the cycle in which it enters (the plan's review, R3). The first and the second read of a
-two-read slot are checked alike.
+Each read in the prefetch queue keeps a match vector, one bit for each window entry that holds an older write to
+the same address. The vector is formed when the read enters, against the window and against a write that enters in
+the same cycle. It gains a bit when a matching older write enters later, and loses the bit of each write that leaves.
+A read is eligible when its vector is zero and no older write waits outside the window. Both results change at the
+same edge when a write enters the window, so a write that enters a full window in the cycle it frees is compared
+with every waiting read (the plan's review, R3). The first and second reads of a two-read slot are checked alike
+(the second review, S3). A read that comes through the bypass is younger than every write held, and is eligible in
+the cycle after its ingress register is loaded. A read from the macro becomes eligible one cycle after it enters the
+prefetch queue.
 
-A write's command slot is held while the channel's oldest unsent read is older than the write.
+A write's command slot is offered only after every read taken before the write has been placed (the second review,
+S2). Otherwise reads and writes of one channel pass each other freely.
 
-Scheduler and packer
-~~~~~~~~~~~~~~~~~~~~
+Slot scheduler
+~~~~~~~~~~~~~~
 
-The scheduler decides, in one cycle and from registered inputs only, which channels place a slot, and spends their
-credits in the same cycle, so no credit can be spent twice. The grant is registered. In the next cycle the granted
-slots are multiplexed into the 512-bit beat register, and in the cycle after a beat fills it is written to the
-crossing FIFO. Beat 0 of a flit writes only macros 2 to 7, since its slot 0 is the header. The header is written into
-macros 0 and 1 at beat 0's address when the flit closes, and that write commits the flit.
+The scheduler makes one decision each core cycle from registered inputs. Each channel with an eligible slot
+requests. When it can place both a read and a write slot, it takes the read unless its buffer holds T or more writes.
+Credit room for the next decision is registered from the counts, the limits and the return, for each possible spend
+of the cycle, so credits are spent in the same cycle as the decision and never twice.
+
+The requesting channels are ranked from a turn pointer, and the first ones, up to the free positions of the current
+beat (three in the header beat, four otherwise), are granted consecutive positions. When a channel is left out, the
+turn passes to it. Placing stops while the crossing FIFO holds three committed flits (12 beats) or more that the
+transmit side has not finished. The open flit is closed early in a cycle in which it holds a payload slot, no channel
+requests, and no complete flit waits in the packer or the FIFO (the second review, S1). A link flush, and the count
+of lost requests that follows it, stop placing and return the scheduler to the first payload slot. The decision is
+registered as the grant, which carries each channel's kind, position and beat, and the flit end or close.
+
+Flit packer
+~~~~~~~~~~~
+
+In the cycle after the grant the packer moves each granted channel's slot into its position in the 512-bit beat
+register, and writes the slot's type, channel and two-read bit into the open flit's header register. A beat is
+written to the crossing FIFO in the cycle after it fills. When the flit closes early, a partly filled beat is written
+in the cycle of the close, and later beats are left unwritten, since the transmit side zeroes empty slots from the
+header's types. The finished header is written into macros 0 and 1 at beat 0's address, which commits the flit, in
+the cycle after the flit's last beat write. A beat written in the same cycle belongs to the next flit.
+
+For each flit place of the FIFO, the packer keeps the number of each channel's requests completed in that flit. A read
+completes in its slot, and a write with its last data slot.
 
 .. list-table:: Read latency, uncontended
    :header-rows: 1
 
    * - step
-     - core cycles
-   * - ingress register (reference)
-     - 0
-   * - read queue bypass register, match vector registered
+     - core cycles after the ingress register
+   * - read eligible in the prefetch queue (bypass)
      - 1
-   * - scheduler decision and credit spend
+   * - decision, credit spent, grant registered
      - 2
-   * - slot into the beat register
+   * - slot in the beat register, close decided
      - 3
-   * - beat 0 and the header written, flit committed
+   * - beat 0 written
      - 4
-   * - write pointer through two ``clk_tx`` stages (two to three transmit cycles)
-     - 7.7
-   * - FIFO read and lane output register (two transmit cycles)
-     - 10.1
-
-An uncontended read therefore reaches the lane pins about 11 core cycles after its ingress register, within the
-limit of 16.
+   * - header written, flit committed
+     - 5
+   * - write pointer through two ``clk_tx`` stages, flit start, FIFO read and lane output register
+     - about 10
 
 Throughput
 ~~~~~~~~~~
@@ -232,9 +283,10 @@ of writes carries three writes (15 slots of five), which needs 0.5625 writes per
 and so completes a write every five cycles, and four channels supply 0.72 writes per ns. A channel's request port
 takes a write every four cycles. One channel alone cannot fill the lanes.
 
-The scheduler stalls while the crossing FIFO holds 12 beats or more. Twelve beats are three flits, which covers the
-pointer round trip of about five transmit cycles with a flit in hand, and keeps a read from queueing behind more
-than three flits. The FIFO's 64 beats leave room for the beats written between the decision and the stall.
+The scheduler stalls while the crossing FIFO holds three committed flits (12 beats) that the transmit side has not
+finished. That covers the pointer round trip of about five transmit cycles with a flit in hand, and keeps a read from
+queueing behind more than three flits. The FIFO's 16 flit places leave room for the flit being built and the beats
+written between the decision and the stall.
 
 Memories
 --------
