@@ -36,9 +36,10 @@ must source the same file, so the two ends of each interface use one number.
 Far end and link reset
 ----------------------
 
-A reset of either clock domain is a link reset. The far end must drop every request that it has received only
-partly when the lanes stop, and must keep and complete the rest. It must drive ``credit_idle`` high only while it
-holds no request of this link and has no credit return left to send. After a link reset the block places no slot
+A reset of either clock domain is a link reset, and the far end learns of it from the link. It must drop a flit
+that it has not received whole, with every request in it, and must keep and complete the requests of the flits that
+it has received whole. It must drive ``credit_idle`` high only while it holds no request of this link, has no credit
+return left to send and has no flit sent before the reset still in flight. After a link reset the block places no slot
 until it samples ``credit_idle`` high, and drops the returns that arrive before, because they belong to requests sent
 before the reset. A far end that tied ``credit_idle`` high would let the block overrun its buffers after a transmit
 reset.

@@ -445,8 +445,9 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_tx_n`` are asserted asynchronously and released synchronously, each by a two-stage reset
-synchronizer of its own domain. A reset of either domain is a link reset. The far end is expected to drop every
-request that it has received only partly when the lanes stop, and to keep and complete the rest.
+synchronizer of its own domain. A reset of either domain is a link reset. The far end learns of it from the link
+(the lanes stop). It must drop a flit that it has not received whole, with every request in it, and must keep and
+complete the requests of the flits that it has received whole.
 
 While the ``clk_core`` logic is in reset, every ``req<c>_ready`` is low, ``status_valid`` is low and the credit-return
 bus is ignored. While the ``clk_tx`` logic is in reset, every lane valid is low and lane data is zero.
@@ -469,9 +470,10 @@ A request whose slots were all placed, but not all in flits that were sent whole
 channel's lost-request count. A flit counts as sent once all four of its beats have been on the lanes.
 
 After every link reset each credit pool restarts with nothing outstanding, and no slot is placed until
-``credit_idle`` has been sampled high. Returns up to and including that cycle are dropped and not counted, since
-they belong to requests sent before the reset. Integration must drive ``credit_idle`` high only while the far end holds
-no request of this link and has no return left to send.
+``credit_idle`` has been sampled high after the flush has ended (``LINK`` bit 0 low). Returns up to and including
+that cycle are dropped and not counted, since they belong to requests sent before the reset. The lost-request count
+changes only after a transmit reset that arrives while the link runs, never after a core reset. Integration must drive ``credit_idle`` high only while the far end holds
+no request of this link, has no return left to send and has no flit sent before the reset still in flight.
 
 A port transfer in the first cycle after a reset ends is taken as usual.
 
