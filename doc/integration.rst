@@ -50,7 +50,8 @@ lane's data within the window of 500 ps of setup and 100 ps of hold at the pins,
 Resets
 ------
 
-``rst_core_n`` and ``rst_tx_n`` may be asserted and released independently and at any time. A transfer at a request
+``rst_core_n`` and ``rst_tx_n`` may be asserted and released independently and at any time after power-on. At
+power-on both must be asserted together for at least two edges of each clock. A transfer at a request
 port in the first cycle after the core reset ends is taken as usual. After power-on, the lanes stay idle until the
 first link flush has completed, a few cycles after both resets are released.
 

@@ -475,6 +475,8 @@ that cycle are dropped and not counted, since they belong to requests sent befor
 changes only after a transmit reset that arrives while the link runs, never after a core reset. Integration must drive ``credit_idle`` high only while the far end holds
 no request of this link, has no return left to send and has no flit sent before the reset still in flight.
 
+At power-on, both resets must be asserted together for at least two edges of each clock.
+
 A port transfer in the first cycle after a reset ends is taken as usual.
 
 Where requests meet

@@ -2,7 +2,7 @@ Protocol models
 ===============
 
 The read-to-write order, the credit accounting and the link flush of Drumlin-RQP are checked with three
-Murphi models before the scheduler RTL is written. Each is explored exhaustively by the Rumur model checker at
+Murphi models before the scheduler RTL is written, and the flush as written in the RTL with a fourth. Each is explored exhaustively by the Rumur model checker at
 the smallest size at which its requests collide. The message model follows one channel's slots, flits and credits
 to a far end that performs them on a small memory. The pipeline model runs the scheduler of one channel cycle by
 cycle against a second channel that competes for beat positions. The flush model runs the core and transmit
@@ -48,8 +48,16 @@ The figures below come from ``make model`` with Rumur v2025.02.02 on four thread
      - 136,634
      - below 1 s
      - no error
+   * - link flush of the RTL
+     - ``rqp_flush_rtl.m``
+     - liveness
+     - 566,791
+     - 1,623,772
+     - 2 s
+     - error (F5)
 
-The whole target takes about 120 s including generation and compilation.
+The whole target takes about 120 s including generation and compilation. It fails on the RTL flush model
+until the power-on overlap of the resets is raised to two edges (F5).
 
 Message model
 -------------
@@ -194,6 +202,255 @@ The model checks the following:
 The modelled transmit state machine differs from the first written sequence in one point: after a transmit reset,
 ACKED clears the read pointer only after it has seen the request high and then low.
 
+RTL link flush model
+--------------------
+
+``rqp_flush_rtl.m`` follows the link flush of ``rqp_crossing_fifo`` flop by flop. The core state machine (RUN,
+REQUEST, SETTLE, CLEAR with ``settle_count`` and ``drop_report``) runs on ``clk_core``, and the transmit state
+machine (RUN, DRAIN, ACKED, RELEASE, WAIT with ``tx_count``, the acknowledge and the restart) on ``clk_tx``,
+together with the read sequence (``reading``, the beat counter, ``read_valid`` and ``read_beat``). The write,
+read and sent pointers are flit counts modulo 4 over two FIFO places. Between two transmit edges come one or two
+core edges.
+
+Every crossing is a two-stage synchronizer. A change made since the last receiving edge can be caught by the
+first stage one edge late, and the bits of a Gray pointer that jumps are caught as any mix of old and new, as the
+1111 ps bound on the crossing paths allows. The pointer synchronizers are cleared by the reset of their receiving
+domain, and the request and status synchronizers have no reset. A reset synchronizer is asserted at once and
+released through its two flops, so a reset holds its domain for at least two edges.
+
+At power-on every flop without a reset takes any value: the core state, the request, the transmit state, the
+acknowledge, the restart, the write and sent pointers and the stages of the request and status synchronizers.
+Both resets start asserted and stay so for two edges of each clock, as the specification requires. The first runs
+used one edge, which found F5 and F6. After that two
+more resets of either domain may be asserted at any time, also during a flush, and released at any time. The core
+may commit a flit on any edge in run while it sees no flit held, which stands for the scheduler's stall at three
+flits of sixteen.
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - item
+     - model
+     - design
+   * - FIFO places
+     - 2
+     - 16
+   * - pointer range
+     - 4
+     - 32
+   * - flits held at which commits stop
+     - 1
+     - 3
+   * - resets after power-on
+     - 2 (3 in one run)
+     - any
+   * - power-on overlap of the resets
+     - 2 edges of each clock (1 in the first runs)
+     - 2 edges of each clock
+
+The model checks the following:
+
+* A flit starts only from a place committed since the write pointer was last cleared and not started since. The
+  errors are an old flit, a flit sent twice and a cut flit sent again.
+* No flit starts before the core has entered run for the first time.
+* The transmit side starts a flit only on a synchronized write pointer that the write pointer has held since its
+  last clear, never on a garbled value, a reset zero or a value from before the clear. The core side uses the read
+  pointer in run and for the lost count under the same rule.
+* A commit never overwrites a flit that was not sent whole, and the write pointer is never cleared while a flit is
+  read.
+* When ``flush_drop_valid`` pulses, ``flush_drop_count`` equals the flits committed and not sent whole. A flush
+  that drops such flits without a report must follow a core reset.
+* From every state, once resets stop, a state is reachable in which both resets are released, both sides run and
+  every committed flit has been sent.
+
+Results
+~~~~~~~
+
+With a power-on overlap of one edge the model failed (F5, and F6 once F5 is excluded). With the resets overlapping
+for two edges of each clock, as the model now stands, it passes, also with three resets after power-on. The other
+runs were made on copies of the model that differ only in the constants named. Times are on four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - time
+     - result
+   * - one-edge overlap
+     - 566,791
+     - 1,623,772
+     - 2 s
+     - F5
+   * - power-on state CLEAR excluded
+     - 397,288
+     - 1,039,559
+     - 2 s
+     - F6
+   * - overlap of two edges
+     - 941,768
+     - 2,529,234
+     - 36 s
+     - no error
+   * - overlap of two edges, three resets
+     - 1,597,607
+     - 4,838,836
+     - 115 s
+     - no error
+
+Without the one-edge-late catch (every synchronizer exactly two edges, as in zero-delay simulation) the model as
+written passes, so F5 and F6 need a synchronizer that takes one change an edge late.
+
+With crossing paths within 1111 ps the three-cycle waits are margin. A copy in which ACKED goes straight to RUN and
+drops the acknowledge with the pointer clear passes, and so does one in which the write pointer is also cleared in
+the last SETTLE cycle. Two bits that change at one source edge arrive at most one receiving edge apart, and the
+state change that follows them takes an edge of its own.
+
+Power-on faults
+~~~~~~~~~~~~~~~
+
+F5 starts with ``core_state`` at CLEAR and ``tx_ack`` and ``tx_restart`` low at power-on. The restart from the
+transmit reset is caught one edge late, and the core leaves CLEAR for RUN before it arrives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edge
+     - core side
+     - transmit side
+   * - 1
+     - power-on
+     - CLEAR, both resets asserted
+     - acknowledge and restart low
+   * - 2
+     - ``clk_core``
+     - reset in CLEAR, write pointer zeroed, request low
+     -
+   * - 3
+     - ``clk_tx``
+     -
+     - reset, WAIT, restart high
+   * - 4
+     - ``rst_core_n`` released
+     -
+     -
+   * - 5
+     - ``clk_core``
+     - status first stage catches the restart late (low)
+     -
+   * - 6
+     - ``clk_core``
+     - ``core_reset`` falls
+     -
+   * - 7
+     - ``clk_tx``
+     -
+     - WAIT, still in reset
+   * - 8
+     - ``clk_core``
+     - acknowledge and restart seen low, RUN, ``link_flush`` falls
+     -
+   * - 9
+     - ``clk_core``
+     - restart seen, REQUEST with ``drop_report``
+     -
+
+The flush that follows latches a read pointer that was never zeroed. With ``sent_pointer`` at 1 at power-on,
+``flush_drop_valid`` pulses with a count of 31 (3 in the model) and the packer adds place counts that were never
+written to the lost-request counts. ``link_flush`` is also low for one cycle.
+
+F6 starts with ``tx_ack`` high at power-on and the core state anywhere but CLEAR. The request synchronizer catches
+the request one edge late and shows its power-on low, so WAIT takes the acknowledge for the end of a finished
+flush, clears its pointers and releases. The core takes the same stale acknowledge as the answer to its request.
+From then on each side answers the other's previous level. The core enters RUN when the transmit side's first
+release ends, commits flit 0, sees the acknowledge of the transmit side's second handshake and clears the write
+pointer, reporting flit 0 lost. The transmit side, whose second release ends before the new request reaches it,
+sees the write pointer at 1 and sends flit 0. The flit reaches the far end and is counted lost. The trace has 40
+steps and needs two late catches of the request.
+
+Both faults need the handshake flops to start from a power-on value that looks like the end of a flush. They are
+closed without an RTL change: the specification requires both resets to be asserted together for at least two
+edges of each clock at power-on, so that both handshake synchronizers hold the other side's reset state before
+either side leaves reset. A reset of the handshake flops at power-on would also close them but is not modelled.
+
+The FIFO margin
+~~~~~~~~~~~~~~~
+
+A transmit reset between the read of a flit's last beat and the cycle in which it counts as sent takes the read
+pointer back by one flit. Until the restart reaches it, the core can still commit into the place that the
+advanced pointer freed, which holds the cut flit. With commits allowed up to a full FIFO, the model finds this in
+59 steps (F7), and the lost count then misses the cut flit, since the packer's record of its place is
+overwritten. The scheduler's stall at three flits keeps the FIFO far from full, so the RTL is not affected. The
+stall must always leave at least one place free beyond every flit that can still be committed after it.
+
+Seeded faults
+~~~~~~~~~~~~~
+
+Each of the following changes was made to a copy with the two-edge overlap. The lengths come from four-thread
+runs and are not the shortest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - change
+     - caught by
+     - length
+   * - F8
+     - a core reset zeroes the write pointer
+     - flit started from a write pointer value in flight
+     - 36
+   * - F9
+     - a core reset in CLEAR goes to REQUEST
+     - old flit sent
+     - 61
+   * - F10
+     - a transmit reset clears the acknowledge
+     - core side uses a read pointer value in flight
+     - 34
+   * - F11
+     - WAIT never raises the acknowledge
+     - liveness
+     -
+
+Directed tests
+~~~~~~~~~~~~~~
+
+F5 and F6 need the late catch, which the testbench produces by forcing the first stage of a synchronizer
+(``capture`` of ``u_status_sync`` or ``u_request_sync``) to its previous value for the one ``clk_core`` or
+``clk_tx`` edge after the change. Power-on values are deposited at time 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - from
+     - sequence and check
+   * - power-on in CLEAR
+     - F5
+     - Deposit ``core_state`` = CLEAR, ``tx_ack`` = 0, ``tx_restart`` = 0 and ``sent_pointer`` = 1. Assert both
+       resets, give one ``clk_core`` edge and then one ``clk_tx`` edge, release ``rst_core_n``, and hold bit 1 of
+       the status first stage low for the next ``clk_core`` edge. Release ``rst_tx_n`` four ``clk_tx`` edges
+       later. Check that ``link_flush`` stays high until the first flush ends, that ``flush_drop_valid`` never
+       pulses and that every lost-request count stays 0. The RTL fails all three.
+   * - power-on with a stale acknowledge
+     - F6
+     - Deposit ``core_state`` = RUN, ``tx_ack`` = 1 and both request synchronizer stages low. Assert both resets
+       for one edge of each clock (``clk_tx`` first), release both, and let the request synchronizer take every
+       change of the request one ``clk_tx`` edge late. Offer one read as soon as ``link_flush`` falls. Check that
+       the read either appears once on the lanes or is counted lost, never both. The RTL sends it and counts it.
+   * - power-on with a two-edge overlap
+     - F5, F6
+     - Repeat both tests with the resets overlapping for two edges of each clock. Check the same conditions, which
+       must now hold. Other phases of the two clocks may be needed, since the model lets either clock lead.
+   * - transmit reset after the last beat read
+     - F7
+     - Fill the FIFO up to the stall and assert ``rst_tx_n`` in the cycle after the last beat of the oldest flit is
+       read, and in further runs one and two cycles later. Check that ``COUNT0`` counts the requests of the cut
+       flit and of every flit behind it.
+
 What the models leave out
 -------------------------
 
@@ -209,7 +466,11 @@ What the models leave out
 * The FIFO stall at 12 beats is not reached in the pipeline model, and the message model stops placing when its
   one-flit FIFO is full.
 * A core reset appears only in the flush model, whose traffic is one-credit flits without requests.
-* Resets are applied only while both sides run. A reset during a flush fails (counterexample F2).
+* The first flush model applies resets only while both sides run. A reset during a flush fails there
+  (counterexample F2). The RTL flush model applies them at any time.
+* The RTL flush model leaves out the FIFO data, the beat macros, the lane order, the packer and the credits. A
+  commit is one event, and the beats written before it are not modelled. Its checks on flit starts cover the
+  macro contents only through the place states.
 
 Decisions the modelling forced
 ------------------------------

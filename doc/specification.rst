@@ -120,7 +120,8 @@ compare a cleared write pointer with its old read pointer, find flits that are n
 again (the second review, S5). Whenever the transmit side stands still, its read pointer equals the count of flits
 sent, so the core side knows exactly which requests were lost. After a core reset the transmit side may still start
 a flit until the request reaches it, at most about 5.1 ns after the reset is asserted. At power-on both resets must
-overlap for at least one edge of each clock.
+overlap for at least two edges of each clock (the protocol model's F5 and F6 show a lost-and-sent flit with one
+edge).
 
 While the flush runs, the core side places nothing. The scheduler, slot streams, packer, beat register and header
 register return to their reset state, the write in progress goes back to its command slot and the flit sequence

@@ -1,13 +1,14 @@
 MODEL_BUILD := $(BUILD)/model
 MODEL_SOURCE := model/murphi
 MODEL_TIME_LIMIT ?= 300
-MODELS := rqp_messages rqp_pipeline rqp_flush
+MODELS := rqp_messages rqp_pipeline rqp_flush rqp_flush_rtl
 
 # The pipeline model always has an enabled clock rule, so a stuck state shows
-# as stuttering. The other two models state deadlock freedom as liveness.
+# as stuttering. The other models state deadlock freedom as liveness.
 rqp_messages_DEADLOCK := off
 rqp_pipeline_DEADLOCK := stuttering
 rqp_flush_DEADLOCK := off
+rqp_flush_rtl_DEADLOCK := off
 
 .PHONY: model
 model: $(MODELS:%=$(MODEL_BUILD)/%.log)
