@@ -14,6 +14,7 @@ help:
 include tb/bench.mk
 include model/murphi/model.mk
 include flow/flow.mk
+include flow/backend.mk
 
 .PHONY: clean
 clean:

@@ -82,8 +82,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/drumlin_rqp_func.sdc",
-      "constraints/drumlin_rqp_shift.sdc"
+      "constraints/drumlin_rqp_func.sdc"
     ]
   },
   "goal": {

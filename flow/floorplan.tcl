@@ -1,0 +1,71 @@
+source [file join [file dirname [info script]] open.tcl]
+
+read_kit SS
+read_verilog $out/synth/$design_name.v
+link_design $design_name
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# synthesized area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# outline: an L whose core holds the cells and macros at the target utilization
+lassign $macro_grid grid_x grid_y
+lassign $floorplan_notch notch_width notch_height
+set notch_width [expr {ceil($notch_width / $grid_x) * $grid_x}]
+set notch_height [expr {ceil($notch_height / $grid_y) * $grid_y}]
+set margin $floorplan_margin
+set core_l_area [expr {($cell_area + $macro_area) / $floorplan_utilization}]
+set box_area [expr {$core_l_area + $notch_width * $notch_height}]
+set core_width [expr {sqrt($box_area / $floorplan_aspect)}]
+set core_width [expr {round($core_width / $grid_x) * $grid_x}]
+set core_height [expr {round($box_area / $core_width / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+set notch_x [expr {$die_width - $notch_width}]
+set die [list 0 0 $notch_x 0 $notch_x $notch_height $die_width $notch_height $die_width $die_height 0 $die_height]
+set core [list $margin $margin [expr {$notch_x - $margin}] $margin [expr {$notch_x - $margin}] [expr {$notch_height + $margin}] \
+  [expr {$die_width - $margin}] [expr {$notch_height + $margin}] [expr {$die_width - $margin}] [expr {$die_height - $margin}] \
+  $margin [expr {$die_height - $margin}]]
+initialize_floorplan -die_area $die -core_area $core -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+
+# notch: no rows, no cells and no wires on any layer
+set notch [list [expr {round($notch_x * $dbu)}] 0 [expr {round($die_width * $dbu)}] [expr {round($notch_height * $dbu)}]]
+odb::dbBlockage_create $block {*}$notch
+foreach layer [[$block getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} { odb::dbObstruction_create $block $layer {*}$notch }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] > [lindex $notch 0] && [$box yMin] < [lindex $notch 3]} {
+    error "row [$row getName] reaches into the notch"
+  }
+}
+
+set core_l_actual [expr {$core_width * $core_height - $notch_width * $notch_height}]
+set utilization [expr {($cell_area + $macro_area) / $core_l_actual}]
+set report [open $out/reports/floorplan.txt w]
+puts $report [format "cell area        %10.1f um2" $cell_area]
+puts $report [format "macro area       %10.1f um2" $macro_area]
+puts $report [format "core (L) area    %10.1f um2" $core_l_actual]
+puts $report [format "utilization      %10.3f" $utilization]
+puts $report [format "die              %10.3f x %.3f um" $die_width $die_height]
+puts $report [format "core box         %10.3f x %.3f um" $core_width $core_height]
+puts $report [format "notch            %10.3f x %.3f um" $notch_width $notch_height]
+puts $report [format "column over notch %9.3f x %.3f um" $notch_width [expr {$die_height - $notch_height - 2 * $margin}]]
+puts $report [format "rows             %10d" [llength [$block getRows]]]
+close $report
+puts [exec cat $out/reports/floorplan.txt]
+
+save_checkpoint floorplan
