@@ -56,7 +56,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 2,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -46,3 +46,17 @@ input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# scan is stitched after placement, into ports that the RTL already has
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan flip-flops and stitched into eight chains after placement; the RTL ties scan_out low"
+
+# each raw reset enters its own domain's reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_tx_n"]
+modes = ["func"]
+reason = "asynchronous assertion, two-stage synchronous release in each domain"

@@ -1,0 +1,1446 @@
+`timescale 1ns / 1ps
+
+module drumlin_rqp_tb;
+  import rqp_model_pkg::*;
+
+  realtime core_period = 1.111;
+  realtime tx_period = 1.333;
+  realtime core_half = 0.556;
+  realtime tx_half = 0.667;
+  string test_name = "workload";
+  int unsigned seed = 1;
+  rqp_random random;
+  bit started = 0;
+  bit trace = 0;
+
+  logic clk_core = 0;
+  logic clk_tx = 0;
+  logic rst_core_n = 1;
+  logic rst_tx_n = 1;
+
+  logic [3:0]         req_valid;
+  logic [3:0][63:0]   req_cmd;
+  logic [3:0][127:0]  req_data;
+  logic [3:0][15:0]   req_mask;
+  logic [3:0]         req_last;
+  logic [3:0]         req_ready;
+
+  logic         credit_valid;
+  logic [1:0]   credit_channel;
+  logic [3:0]   credit_read;
+  logic [3:0]   credit_write;
+  logic [5:0]   credit_data;
+  logic         credit_idle;
+
+  logic         status_valid;
+  logic [63:0]  status_data;
+  logic [7:0]   status_tag;
+
+  logic [255:0] lane_a_data;
+  logic [15:0]  lane_a_valid;
+  logic [255:0] lane_b_data;
+  logic [15:0]  lane_b_valid;
+  logic         fwd_a;
+  logic         fwd_b;
+  logic         scan_en = 0;
+  logic [7:0]   scan_in = 0;
+  logic [7:0]   scan_out;
+
+  // clocks and plusargs
+  initial begin
+    string text;
+    if ($value$plusargs("test=%s", text))
+      test_name = text;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("period_ns=%s", text))
+      core_period = text.atoreal();
+    core_half = real'($rtoi(core_period * 500.0 + 0.5)) / 1000.0;
+    core_period = 2 * core_half;
+    tx_half = 0.667;
+    tx_period = 2 * tx_half;
+    random = new(64'(seed) * 64'h0000_0100_0000_01b3 + 64'(test_name.len()));
+    model = new(core_period, tx_period, 64'(seed));
+    model.trace_flits = trace;
+    started = 1;
+    #(0.05);
+    rst_core_n = 0;
+    rst_tx_n = 0;
+    fork
+      forever #(core_half) clk_core = ~clk_core;
+      begin
+        #(0.291);
+        forever #(tx_half) clk_tx = ~clk_tx;
+      end
+    join_none
+  end
+
+  // reset synchronizer mirrors: is the domain's logic in reset at the last edge
+  logic core_sync1 = 0;
+  logic core_sync2 = 0;
+  logic core_reset_edge = 1;
+  logic tx_sync1 = 0;
+  logic tx_sync2 = 0;
+  logic tx_reset_edge = 1;
+  longint core_cycle = 0;
+
+  always @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      core_sync1 <= 0;
+      core_sync2 <= 0;
+    end else begin
+      core_sync1 <= 1;
+      core_sync2 <= core_sync1;
+    end
+
+  always @(posedge clk_core) begin
+    core_reset_edge <= !core_sync2;
+    core_cycle = core_cycle + 1;
+  end
+
+  always @(posedge clk_tx or negedge rst_tx_n)
+    if (!rst_tx_n) begin
+      tx_sync1 <= 0;
+      tx_sync2 <= 0;
+    end else begin
+      tx_sync1 <= 1;
+      tx_sync2 <= tx_sync1;
+    end
+
+  always @(posedge clk_tx)
+    tx_reset_edge <= !tx_sync2;
+
+  always @(negedge rst_core_n)
+    if (started) begin
+      if (trace)
+        $display("%0.3f rst_core_n falls", $realtime);
+      model.core_reset($realtime);
+    end
+
+  always @(posedge rst_core_n)
+    if (trace)
+      $display("%0.3f rst_core_n rises", $realtime);
+
+  always @(rst_tx_n)
+    if (trace)
+      $display("%0.3f rst_tx_n %0d", $realtime, rst_tx_n);
+
+  // a flit whose last beat left before the reset is still whole
+  always @(negedge rst_tx_n)
+    if (started) begin
+      realtime fall;
+      fall = $realtime;
+      @(negedge clk_tx);
+      #(0.01);
+      model.tx_reset(fall);
+    end
+
+  drumlin_rqp dut (
+    .clk_core      (clk_core),
+    .clk_tx        (clk_tx),
+    .rst_core_n    (rst_core_n),
+    .rst_tx_n      (rst_tx_n),
+    .req0_valid    (req_valid[0]),
+    .req0_cmd      (req_cmd[0]),
+    .req0_data     (req_data[0]),
+    .req0_mask     (req_mask[0]),
+    .req0_last     (req_last[0]),
+    .req0_ready    (req_ready[0]),
+    .req1_valid    (req_valid[1]),
+    .req1_cmd      (req_cmd[1]),
+    .req1_data     (req_data[1]),
+    .req1_mask     (req_mask[1]),
+    .req1_last     (req_last[1]),
+    .req1_ready    (req_ready[1]),
+    .req2_valid    (req_valid[2]),
+    .req2_cmd      (req_cmd[2]),
+    .req2_data     (req_data[2]),
+    .req2_mask     (req_mask[2]),
+    .req2_last     (req_last[2]),
+    .req2_ready    (req_ready[2]),
+    .req3_valid    (req_valid[3]),
+    .req3_cmd      (req_cmd[3]),
+    .req3_data     (req_data[3]),
+    .req3_mask     (req_mask[3]),
+    .req3_last     (req_last[3]),
+    .req3_ready    (req_ready[3]),
+    .credit_valid  (credit_valid),
+    .credit_channel(credit_channel),
+    .credit_read   (credit_read),
+    .credit_write  (credit_write),
+    .credit_data   (credit_data),
+    .credit_idle   (credit_idle),
+    .status_valid  (status_valid),
+    .status_data   (status_data),
+    .status_tag    (status_tag),
+    .lane_a_data   (lane_a_data),
+    .lane_a_valid  (lane_a_valid),
+    .lane_b_data   (lane_b_data),
+    .lane_b_valid  (lane_b_valid),
+    .fwd_a         (fwd_a),
+    .fwd_b         (fwd_b),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  rqp_channel_driver driver0 (
+    .clk_core(clk_core), .channel(2'd0), .core_reset_edge(core_reset_edge), .ready(req_ready[0]),
+    .valid(req_valid[0]), .cmd(req_cmd[0]), .data(req_data[0]), .mask(req_mask[0]), .last(req_last[0]));
+  rqp_channel_driver driver1 (
+    .clk_core(clk_core), .channel(2'd1), .core_reset_edge(core_reset_edge), .ready(req_ready[1]),
+    .valid(req_valid[1]), .cmd(req_cmd[1]), .data(req_data[1]), .mask(req_mask[1]), .last(req_last[1]));
+  rqp_channel_driver driver2 (
+    .clk_core(clk_core), .channel(2'd2), .core_reset_edge(core_reset_edge), .ready(req_ready[2]),
+    .valid(req_valid[2]), .cmd(req_cmd[2]), .data(req_data[2]), .mask(req_mask[2]), .last(req_last[2]));
+  rqp_channel_driver driver3 (
+    .clk_core(clk_core), .channel(2'd3), .core_reset_edge(core_reset_edge), .ready(req_ready[3]),
+    .valid(req_valid[3]), .cmd(req_cmd[3]), .data(req_data[3]), .mask(req_mask[3]), .last(req_last[3]));
+
+  rqp_far_end far_end (
+    .clk_core       (clk_core),
+    .clk_tx         (clk_tx),
+    .rst_core_n     (rst_core_n),
+    .rst_tx_n       (rst_tx_n),
+    .core_reset_edge(core_reset_edge),
+    .tx_reset_edge  (tx_reset_edge),
+    .lane_a_data    (lane_a_data),
+    .lane_a_valid   (lane_a_valid),
+    .lane_b_data    (lane_b_data),
+    .lane_b_valid   (lane_b_valid),
+    .credit_valid   (credit_valid),
+    .credit_channel (credit_channel),
+    .credit_read    (credit_read),
+    .credit_write   (credit_write),
+    .credit_data    (credit_data),
+    .credit_idle    (credit_idle)
+  );
+
+  // status port
+  bit [63:0] status_hold = 0;
+  bit [7:0] tag_hold = 0;
+
+  always @(negedge clk_core) begin
+    status_expect_t entry;
+    if (core_reset_edge) begin
+      if (status_valid)
+        model.fail("status_valid high while clk_core logic is in reset");
+      if (status_data != 0 || status_tag != 0)
+        model.fail("status_data or status_tag not zero in reset");
+      status_hold = 0;
+      tag_hold = 0;
+    end else if (status_valid) begin
+      if (model.status_expect.size() == 0) begin
+        model.fail($sformatf("unexpected status word %h tag %h", status_data, status_tag));
+      end else begin
+        entry = model.status_expect.pop_front();
+        if (entry.due_cycle != core_cycle)
+          model.fail($sformatf("status for tag %h in cycle %0d, expected cycle %0d", entry.tag, core_cycle,
+                               entry.due_cycle));
+        if (status_tag != entry.tag)
+          model.fail($sformatf("status_tag %h, expected %h", status_tag, entry.tag));
+        if ((status_data & entry.care) != (entry.value & entry.care))
+          model.fail($sformatf("status_data %h, expected %h under mask %h (tag %h)", status_data, entry.value,
+                               entry.care, entry.tag));
+      end
+      status_hold = status_data;
+      tag_hold = status_tag;
+    end else begin
+      if (status_data != status_hold || status_tag != tag_hold)
+        model.fail("status_data or status_tag changed while status_valid is low");
+      if (model.status_expect.size() != 0 && model.status_expect[0].due_cycle < core_cycle) begin
+        entry = model.status_expect.pop_front();
+        model.fail($sformatf("status for tag %h missing in cycle %0d", entry.tag, entry.due_cycle));
+      end
+    end
+  end
+
+  // forwarded clocks follow clk_tx
+  always @(posedge clk_tx) begin
+    #(tx_half / 2);
+    if (fwd_a !== 1'b1 || fwd_b !== 1'b1)
+      model.fail("forwarded clock low in the high phase of clk_tx");
+  end
+
+  always @(negedge clk_tx) begin
+    #(tx_half / 2);
+    if (fwd_a !== 1'b0 || fwd_b !== 1'b0)
+      model.fail("forwarded clock high in the low phase of clk_tx");
+  end
+
+  // stop soon after the first faults
+  always @(negedge clk_core)
+    if (started && model.errors >= 5)
+      finish_run();
+
+  // packets
+
+  int address_count = 0;
+  bit [39:0] address_pool[8];
+
+  // a quarter of the addresses end in a register index, so that a request taken for a configuration packet shows
+  function automatic bit [39:0] fresh_address();
+    bit [39:0] address;
+    address_count++;
+    address = {16'(address_count), 24'(random.next())};
+    if (random.chance(25))
+      address[7:0] = 8'(random.range(0, 5));
+    return address;
+  endfunction
+
+  function automatic packet_t base_packet(int opcode, bit [39:0] address);
+    packet_t packet;
+    bit [63:0] bits;
+    bits = random.next();
+    packet.cmd = {address, bits[7:0], bits[21:8], 2'(opcode)};
+    for (int k = 0; k < 4; k++) begin
+      packet.data[k] = random.wide();
+      packet.mask[k] = 16'(random.next());
+    end
+    packet.beats = opcode == OPCODE_WRITE ? 4 : 1;
+    packet.last = opcode == OPCODE_WRITE ? 4'b1000 : 4'b0001;
+    packet.gap = 0;
+    packet.timed = 0;
+    packet.expect_given = 0;
+    packet.expect_value = 0;
+    packet.expect_care = 0;
+    return packet;
+  endfunction
+
+  function automatic packet_t read_packet(bit [39:0] address, bit timed = 0);
+    packet_t packet;
+    packet = base_packet(OPCODE_READ, address);
+    packet.timed = timed;
+    return packet;
+  endfunction
+
+  function automatic packet_t write_packet(bit [39:0] address);
+    return base_packet(OPCODE_WRITE, address);
+  endfunction
+
+  function automatic packet_t config_packet(int opcode, bit [7:0] index, bit [63:0] value);
+    packet_t packet;
+    packet = base_packet(opcode, {32'(random.next()), index});
+    packet.cmd[63:32] = 32'(random.next());
+    packet.data[0][63:0] = value;
+    packet.mask[0] = 16'hffff;
+    return packet;
+  endfunction
+
+  task automatic submit(int c, packet_t packet);
+    model.to_send[c].push_back(packet);
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(negedge clk_core);
+  endtask
+
+  task automatic wait_sent(int timeout = 4000);
+    int waited;
+    waited = 0;
+    while (model.to_send[0].size() + model.to_send[1].size() + model.to_send[2].size() +
+           model.to_send[3].size() != 0) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > timeout) begin
+        model.fail("packets not taken by the request ports in time");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_channel_sent(int c, int timeout = 2000);
+    int waited;
+    waited = 0;
+    while (model.to_send[c].size() != 0) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > timeout) begin
+        model.fail($sformatf("packets not taken by request port %0d in time", c));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_drained(int timeout = 4000);
+    int waited;
+    wait_sent(timeout);
+    waited = 0;
+    while (model.awaited_total() != 0) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > timeout) begin
+        model.check_drained();
+        model.fail("requests not delivered in time");
+        finish_run();
+      end
+    end
+    wait_core(30);
+  endtask
+
+  task automatic wait_link(int timeout = 2000);
+    int waited;
+    waited = 0;
+    while (model.link_reset_active) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > timeout) begin
+        model.fail("credit_idle never raised after a link reset");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_status(int timeout = 400);
+    int waited;
+    waited = 0;
+    while (model.to_send[0].size() != 0 || model.status_expect.size() != 0) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > timeout) begin
+        model.fail("configuration read not answered in time");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic config_write(bit [7:0] index, bit [63:0] value);
+    submit(0, config_packet(OPCODE_CONFIG_WRITE, index, value));
+  endtask
+
+  task automatic config_read(bit [7:0] index);
+    submit(0, config_packet(OPCODE_CONFIG_READ, index, 0));
+  endtask
+
+  task automatic config_expect(bit [7:0] index, bit [63:0] value, bit [63:0] care);
+    packet_t packet;
+    packet = config_packet(OPCODE_CONFIG_READ, index, 0);
+    packet.expect_given = 1;
+    packet.expect_value = value;
+    packet.expect_care = care;
+    submit(0, packet);
+  endtask
+
+  task automatic set_limit(int c, int reads, int writes, int data);
+    config_write(8'(c), {40'(random.next()), 8'(data), 8'(writes), 8'(reads)});
+  endtask
+
+  // every register at a quiet point, with counts and outstanding credits exact
+  task automatic check_registers();
+    packet_t packet;
+    wait_sent();
+    wait_core(8);
+    for (int c = 0; c < CHANNELS; c++)
+      config_read(8'(c));
+    config_read(INDEX_PRIORITY);
+    config_read(INDEX_LANE_ORDER);
+    for (int c = 0; c < CHANNELS; c++) begin
+      packet = config_packet(OPCODE_CONFIG_READ, 8'(INDEX_COUNT + c), 0);
+      packet.expect_given = 1;
+      packet.expect_value = model.count_value(c, model.expected_lost(c));
+      packet.expect_care = '1;
+      submit(0, packet);
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      config_expect(8'(INDEX_OUTSTANDING + c), model.outstanding_value(c), '1);
+    config_expect(INDEX_LINK, 0, '1);
+    wait_status();
+  endtask
+
+  // traffic
+
+  bit [3:0] traffic_on = 0;
+  int write_percent = 85;
+  int gap_max = 0;
+  int collide_percent = 0;
+  int framing_percent = 0;
+  int config_percent = 0;
+  bit timed_reads = 0;
+  int queue_depth = 3;
+
+  function automatic bit [39:0] pick_address();
+    if (random.chance(collide_percent))
+      return address_pool[random.range(0, 7)];
+    return fresh_address();
+  endfunction
+
+  function automatic packet_t traffic_packet(int c);
+    packet_t packet;
+    int choice;
+    if (random.chance(config_percent)) begin
+      choice = random.range(0, 9);
+      if (c != 0)
+        packet = config_packet(random.chance(50) ? OPCODE_CONFIG_READ : OPCODE_CONFIG_WRITE, 8'(random.range(0, 3)),
+                               random.next());
+      else if (choice < 7)
+        packet = config_packet(OPCODE_CONFIG_READ,
+                               8'(random.chance(20) ? random.range(0, 255) : random.range(0, 5)), 0);
+      else
+        packet = config_packet(OPCODE_CONFIG_WRITE, INDEX_PRIORITY, 64'(random.range(0, 40)));
+    end else if (random.chance(write_percent)) begin
+      packet = write_packet(pick_address());
+      if (random.chance(framing_percent))
+        packet.last = 4'(random.next());
+    end else begin
+      packet = read_packet(pick_address(), timed_reads);
+      if (random.chance(framing_percent))
+        packet.last = 0;
+    end
+    packet.gap = gap_max == 0 ? 0 : random.range(0, gap_max);
+    return packet;
+  endfunction
+
+  initial begin
+    wait (started);
+    for (int i = 0; i < 8; i++)
+      address_pool[i] = fresh_address();
+    forever begin
+      @(negedge clk_core);
+      for (int c = 0; c < CHANNELS; c++)
+        while (traffic_on[c] && model.to_send[c].size() < queue_depth)
+          submit(c, traffic_packet(c));
+    end
+  end
+
+  // resets
+
+  // both resets fall after time zero, so that their asynchronous assertion acts
+  task automatic power_on();
+    wait_core(6);
+    #(random.range(0, 900) * 0.001);
+    rst_core_n = 1;
+    #(random.range(0, 900) * 0.001);
+    rst_tx_n = 1;
+    wait_link();
+    wait_core(10);
+  endtask
+
+  // with mid_flit, the reset falls while a flit is on the lanes, which must still leave whole
+  task automatic core_reset_pulse(int cycles, bit mid_flit = 0);
+    int waited;
+    waited = 0;
+    while (mid_flit && far_end.beat_count != 1 && waited < 400) begin
+      @(negedge clk_tx);
+      waited++;
+    end
+    #(random.range(50, 1000) * 0.001);
+    rst_core_n = 0;
+    wait_core(cycles);
+    #(random.range(50, 1000) * 0.001);
+    rst_core_n = 1;
+  endtask
+
+  task automatic ready_recovers();
+    wait_core(8);
+    if (driver0.ready_low_cycles > 5 || driver1.ready_low_cycles > 5 || driver2.ready_low_cycles > 5 ||
+        driver3.ready_low_cycles > 5)
+      model.fail("a request port still not ready 8 cycles after the core reset ended");
+  endtask
+
+  // run end
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", core_cycle);
+    $display("flits %0d full %0d payload slots %0d reads %0d writes %0d errors %0d", model.flits,
+             model.full_flits, model.payload_slots, model.delivered_reads, model.delivered_writes, model.errors);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", model.errors);
+    $finish;
+  endtask
+
+  initial begin
+    #(40000.0);
+    model.fail("watchdog: run did not end in 40 us");
+    finish_run();
+  end
+
+  // runs
+
+  task automatic run_workload();
+    real figure;
+    int window;
+    write_percent = 88;
+    timed_reads = 1;
+    traffic_on = 4'hf;
+    wait_core(300);
+    model.fairness_check = 1;
+    window = 1200;
+    @(posedge clk_tx);
+    model.window_open = 1;
+    repeat (window) @(posedge clk_tx);
+    model.window_open = 0;
+    model.fairness_check = 0;
+    traffic_on = 0;
+    wait_drained();
+    check_registers();
+    figure = model.window_full_flits == 0 ? 999.0 : real'(window) / real'(model.window_full_flits);
+    $display("window %0d transmit cycles, %0d flits, %0d full", window, model.window_flits, model.window_full_flits);
+    $display("FIGURE tx_cycles_per_flit %0.3f", figure);
+    if (figure > 4.0)
+      $display("throughput target missed: %0.3f transmit cycles per full flit against at most 4.0", figure);
+    $display("FIGURE loaded_read_latency_max %0d", model.latency_max);
+    $display("FIGURE loaded_read_latency_mean %0.1f",
+             model.latency_count == 0 ? 0.0 : model.latency_sum / model.latency_count);
+  endtask
+
+  task automatic run_idle_read();
+    for (int i = 0; i < 16; i++) begin
+      wait_core(random.range(12, 30));
+      submit(i % CHANNELS, read_packet(fresh_address(), 1));
+      wait_drained();
+    end
+    check_registers();
+    $write("read latency samples:");
+    foreach (model.latency_samples[i])
+      $write(" %0d", model.latency_samples[i]);
+    $display("");
+    $display("FIGURE read_latency %0d", model.latency_max);
+    if (model.latency_max > 16)
+      $display("read latency target missed: %0d core cycles against at most 16", model.latency_max);
+  endtask
+
+  task automatic run_light_reads();
+    int bound;
+    bound = 32;
+    for (int i = 0; i < 160; i++) begin
+      submit(i % CHANNELS, read_packet(fresh_address(), 1));
+      wait_core(4);
+    end
+    wait_drained();
+    check_registers();
+    $display("FIGURE light_read_latency_max %0d", model.latency_max);
+    if (model.latency_max > bound)
+      model.fail($sformatf("light read stream latency %0d core cycles beyond the bound of %0d", model.latency_max,
+                           bound));
+  endtask
+
+  task automatic run_ordering();
+    bit [39:0] target;
+    config_write(INDEX_PRIORITY, 63);
+
+    // channel 0: a read waits for the last data slot of an older write
+    set_limit(0, 16, 0, 64);
+    // channel 1: reads held at the limit, a write waits behind an older read
+    set_limit(1, 2, 32, 64);
+    model.current.channel[1].hold = 1;
+    // channel 2: the second read of a pair matches an older write
+    set_limit(2, 16, 0, 64);
+    // channel 3: more writes than any window, trickled two at a time
+    set_limit(3, 16, 0, 64);
+    wait_sent();
+    wait_core(4);
+
+    target = fresh_address();
+    submit(0, write_packet(fresh_address()));
+    submit(0, write_packet(fresh_address()));
+    submit(0, write_packet(target));
+    submit(0, read_packet(target));
+    submit(0, read_packet(fresh_address()));
+
+    submit(1, read_packet(fresh_address()));
+    submit(1, read_packet(fresh_address()));
+    wait_core(40);
+    submit(1, read_packet(fresh_address()));
+    submit(1, write_packet(fresh_address()));
+    submit(1, write_packet(fresh_address()));
+
+    target = fresh_address();
+    submit(2, write_packet(target));
+    submit(2, read_packet(fresh_address()));
+    submit(2, read_packet(target));
+    submit(2, read_packet(fresh_address()));
+
+    target = fresh_address();
+    for (int i = 0; i < 25; i++)
+      submit(3, write_packet(fresh_address()));
+    submit(3, write_packet(target));
+    submit(3, read_packet(target));
+    submit(3, read_packet(fresh_address()));
+    submit(3, read_packet(target));
+
+    wait_sent();
+    wait_core(60);
+    if (model.current.channel[0].cursor.next_read != 0)
+      model.fail("channel 0 read passed an older write to its address");
+    if (model.current.channel[1].cursor.next_read != 2 || model.current.channel[1].cursor.next_write != 0 ||
+        model.current.channel[1].cursor.write_open)
+      model.fail("channel 1 placed beyond its read limit or a write before an older read");
+    if (model.current.channel[3].cursor.next_read != 0)
+      model.fail("channel 3 read passed writes outside the window");
+
+    // one read credit back: the read goes, then the writes
+    model.return_now(1, 1, 0, 0);
+    wait_core(60);
+    if (model.current.channel[1].cursor.next_read != 3)
+      model.fail("channel 1 read not placed after one read credit was returned");
+    model.current.channel[1].hold = 0;
+
+    set_limit(0, 16, 32, 64);
+    set_limit(2, 16, 32, 64);
+    set_limit(3, 16, 2, 8);
+    wait_drained(6000);
+
+    // every channel: more writes than any window, trickled two at a time; in turn, a channel holds reads to the
+    // last write's address, or gets reads to other addresses, which may or may not pass the writes
+    for (int round = 0; round < 2; round++) begin
+      bit [39:0] last_address[CHANNELS];
+      bit blocked[CHANNELS];
+      for (int c = 0; c < CHANNELS; c++)
+        set_limit(c, 16, 0, 64);
+      wait_sent();
+      wait_core(4);
+      model.latency_count = 0;
+      model.latency_max = 0;
+      model.latency_sum = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        blocked[c] = (c % 2) == round;
+        last_address[c] = fresh_address();
+        for (int i = 0; i < 25; i++)
+          submit(c, write_packet(fresh_address()));
+        submit(c, write_packet(last_address[c]));
+        if (blocked[c]) begin
+          submit(c, read_packet(last_address[c]));
+          submit(c, read_packet(fresh_address()));
+          submit(c, read_packet(last_address[c]));
+        end
+      end
+      wait_sent();
+      wait_core(40);
+      for (int c = 0; c < CHANNELS; c++)
+        if (model.current.channel[c].cursor.next_read != model.current.channel[c].reads.size() - (blocked[c] ? 3 : 0))
+          model.fail($sformatf("channel %0d read passed writes outside the window", c));
+      for (int c = 0; c < CHANNELS; c++)
+        set_limit(c, 16, 2, 8);
+      for (int k = 0; k < 10; k++) begin
+        wait_core(40);
+        for (int c = 0; c < CHANNELS; c++)
+          if (!blocked[c])
+            submit(c, read_packet(fresh_address(), 1));
+      end
+      wait_drained(6000);
+      $display("reads among trickling writes: latency at most %0d core cycles", model.latency_max);
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      set_limit(c, 16, 32, 64);
+
+    // same addresses on every channel, priorities changing
+    collide_percent = 60;
+    write_percent = 55;
+    gap_max = 3;
+    for (int i = 0; i < 8; i++)
+      address_pool[i] = fresh_address();
+    set_limit(3, 16, 32, 64);
+    traffic_on = 4'hf;
+    for (int round = 0; round < 6; round++) begin
+      wait_core(120);
+      submit(0, config_packet(OPCODE_CONFIG_WRITE, INDEX_PRIORITY, 64'(random.range(0, 40))));
+    end
+    traffic_on = 0;
+    wait_drained();
+    config_write(INDEX_PRIORITY, 24);
+    check_registers();
+  endtask
+
+  task automatic expect_delivered(int c, int reads, int writes, string what);
+    cursor_t cursor;
+    cursor = model.current.channel[c].cursor;
+    if (cursor.next_read != reads || cursor.next_write != writes || cursor.write_open)
+      model.fail($sformatf("%s: channel %0d delivered %0d reads and %0d writes, expected %0d and %0d", what, c,
+                           cursor.next_read, cursor.next_write, reads, writes));
+  endtask
+
+  task automatic run_credits();
+    packet_t packet;
+    int delivered_reads[CHANNELS];
+    int delivered_writes[CHANNELS];
+    // ten reads against a read limit of eight, other channels idle
+    set_limit(1, 8, 32, 64);
+    model.current.channel[1].hold = 1;
+    wait_sent();
+    wait_core(4);
+    for (int i = 0; i < 10; i++)
+      submit(1, read_packet(fresh_address()));
+    wait_sent();
+    wait_core(80);
+    expect_delivered(1, 8, 0, "read limit 8");
+    config_expect(8'(INDEX_OUTSTANDING + 1), 64'd8, '1);
+    wait_status();
+    model.current.channel[1].hold = 0;
+    wait_drained();
+
+    // limits at zero and at the limit, returns held
+    set_limit(1, 0, 0, 0);
+    set_limit(2, 5, 32, 64);
+    set_limit(3, 16, 3, 64);
+    set_limit(0, 16, 32, 8);
+    for (int c = 0; c < CHANNELS; c++)
+      model.current.channel[c].hold = 1;
+    wait_sent();
+    wait_core(4);
+    for (int i = 0; i < 4; i++) begin
+      submit(1, write_packet(fresh_address()));
+      submit(1, read_packet(fresh_address()));
+    end
+    for (int i = 0; i < 8; i++)
+      submit(2, read_packet(fresh_address()));
+    for (int i = 0; i < 5; i++)
+      submit(3, write_packet(fresh_address()));
+    for (int i = 0; i < 4; i++)
+      submit(0, write_packet(fresh_address()));
+    wait_sent();
+    wait_core(100);
+    expect_delivered(1, 10, 0, "all limits zero");
+    expect_delivered(2, 5, 0, "read limit 5");
+    expect_delivered(3, 0, 3, "write limit 3");
+    expect_delivered(0, 0, 2, "write-data limit 8");
+    config_expect(8'(INDEX_OUTSTANDING + 1), 64'h0, '1);
+    config_expect(8'(INDEX_OUTSTANDING + 2), 64'h5, '1);
+    config_expect(8'(INDEX_OUTSTANDING + 3), 64'h0c0300, '1);
+    config_expect(8'(INDEX_OUTSTANDING + 0), 64'h080200, '1);
+    wait_status();
+
+    // two read credits back: two more reads
+    model.return_now(2, 2, 0, 0);
+    wait_core(60);
+    expect_delivered(2, 7, 0, "two read credits returned");
+
+    // returns larger than the count are dropped for their pool alone
+    model.return_now(2, 6, 0, 0, 0);
+    model.return_now(3, 1, 3, 12);
+    model.return_now(1, 1, 1, 1, 0);
+    model.return_now(0, 0, 2, 8);
+    wait_core(60);
+    expect_delivered(0, 0, 4, "write-data credits returned");
+    check_registers();
+
+    // a return equal to the count is taken
+    model.return_now(2, 5, 0, 0);
+    wait_core(60);
+    expect_delivered(2, 8, 0, "read count back to zero");
+    config_expect(8'(INDEX_OUTSTANDING + 2), 64'h1, '1);
+    wait_status();
+
+    // limits back, returns prompt: the rest drains
+    for (int c = 0; c < CHANNELS; c++) begin
+      model.current.channel[c].hold = 0;
+      set_limit(c, 16, 32, 64);
+    end
+    wait_drained();
+    check_registers();
+
+    // traffic while limits move in both directions
+    write_percent = 70;
+    gap_max = 1;
+    traffic_on = 4'he;
+    for (int round = 0; round < 16; round++) begin
+      int c;
+      wait_core(40);
+      c = random.range(1, 3);
+      if (random.chance(20))
+        set_limit(c, 0, 0, 0);
+      else
+        set_limit(c, random.range(1, 20), random.range(1, 34), random.range(4, 70));
+    end
+    for (int c = 1; c < CHANNELS; c++)
+      set_limit(c, 16, 32, 64);
+    traffic_on = 0;
+    wait_drained();
+    check_registers();
+
+    // returns beyond an empty count in two and in three pools at once, on every channel
+    for (int c = 0; c < CHANNELS; c++) begin
+      model.return_now(c, 1, 1, 0, 0);
+      model.return_now(c, 0, 2, 5, 0);
+      model.return_now(c, 3, 0, 1, 0);
+      model.return_now(c, 15, 15, 63, 0);
+    end
+    wait_core(24);
+    check_registers();
+
+    // every channel at an odd read limit, then at a write-data limit that is no multiple of four
+    for (int c = 0; c < CHANNELS; c++) begin
+      set_limit(c, 3 + 2 * c, 32, 64);
+      model.current.channel[c].hold = 1;
+    end
+    wait_sent();
+    wait_core(4);
+    for (int c = 0; c < CHANNELS; c++) begin
+      delivered_reads[c] = model.current.channel[c].cursor.next_read;
+      delivered_writes[c] = model.current.channel[c].cursor.next_write;
+      for (int i = 0; i < 16; i++)
+        submit(c, read_packet(fresh_address()));
+    end
+    wait_sent();
+    wait_core(80);
+    for (int c = 0; c < CHANNELS; c++)
+      expect_delivered(c, delivered_reads[c] + 3 + 2 * c, delivered_writes[c], "odd read limit");
+    for (int c = 0; c < CHANNELS; c++)
+      config_expect(8'(INDEX_OUTSTANDING + c), 64'(3 + 2 * c), '1);
+    wait_status();
+
+    // returns at the limit, some in consecutive cycles while reads are placed: each credit lets exactly one read go
+    for (int round = 0; round < 3; round++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        delivered_reads[c] += round + 1;
+        if (round == 2) begin
+          model.return_now(c, 1, 0, 0);
+          model.return_now(c, 2, 0, 0);
+        end else begin
+          model.return_now(c, round + 1, 0, 0);
+        end
+      end
+      wait_core(60);
+      for (int c = 0; c < CHANNELS; c++)
+        expect_delivered(c, delivered_reads[c] + 3 + 2 * c, delivered_writes[c], "read credits returned at the limit");
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      model.current.channel[c].hold = 0;
+    wait_drained();
+    for (int c = 0; c < CHANNELS; c++) begin
+      set_limit(c, 16, 32, 6 + 4 * c);
+      model.current.channel[c].hold = 1;
+    end
+    wait_sent();
+    wait_core(4);
+    for (int c = 0; c < CHANNELS; c++) begin
+      delivered_reads[c] = model.current.channel[c].cursor.next_read;
+      delivered_writes[c] = model.current.channel[c].cursor.next_write;
+      for (int i = 0; i < 8; i++)
+        submit(c, write_packet(fresh_address()));
+    end
+    wait_sent();
+    wait_core(80);
+    for (int c = 0; c < CHANNELS; c++)
+      expect_delivered(c, delivered_reads[c], delivered_writes[c] + 1 + c, "write-data limit");
+    for (int c = 0; c < CHANNELS; c++)
+      config_expect(8'(INDEX_OUTSTANDING + c), {40'd0, 8'(4 + 4 * c), 8'(1 + c), 8'd0}, '1);
+    wait_status();
+    for (int round = 0; round < 2; round++) begin
+      // no more than the count comes back, or the return would be dropped
+      for (int c = 0; c < CHANNELS; c++) begin
+        int back;
+        back = round + 1 < c + 1 ? round + 1 : c + 1;
+        delivered_writes[c] += back;
+        model.return_now(c, 0, back, 4 * back);
+      end
+      wait_core(60);
+      for (int c = 0; c < CHANNELS; c++)
+        expect_delivered(c, delivered_reads[c], delivered_writes[c] + 1 + c, "write credits returned at the limit");
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      model.current.channel[c].hold = 0;
+      set_limit(c, 16, 32, 64);
+    end
+    wait_drained();
+    check_registers();
+
+    // the dropped-return count stops at 255
+    for (int i = 0; i < 260; i++)
+      model.return_now(3, 1, 0, 0, 0);
+    while (model.inject.size() != 0)
+      wait_core(1);
+    wait_core(6);
+    check_registers();
+  endtask
+
+  function automatic string trace_text(int trace[$]);
+    string text;
+    text = "";
+    foreach (trace[i])
+      text = {text, trace[i] == TYPE_READ ? "R" : trace[i] == TYPE_WRITE ? "W" : trace[i] == TYPE_DATA ? "d" : "-"};
+    return text;
+  endfunction
+
+  // on every channel, six reads against five older writes under a threshold; writes_first of them go ahead
+  task automatic priority_case(int threshold, int writes_first, bit write_threshold = 1);
+    int trace[$];
+    int read_slots;
+    int position;
+    for (int c = 0; c < CHANNELS; c++)
+      set_limit(c, 0, 0, 0);
+    if (write_threshold)
+      config_write(INDEX_PRIORITY, 64'(threshold));
+    wait_sent();
+    wait_core(4);
+    for (int c = 0; c < CHANNELS; c++) begin
+      model.slot_trace[c].delete();
+      for (int i = 0; i < 5; i++)
+        submit(c, write_packet(fresh_address()));
+      for (int i = 0; i < 6; i++)
+        submit(c, read_packet(fresh_address()));
+    end
+    wait_sent();
+    wait_core(20);
+    for (int c = 0; c < CHANNELS; c++)
+      set_limit(c, 16, 32, 64);
+    wait_drained();
+    for (int c = 0; c < CHANNELS; c++) begin
+      trace = model.slot_trace[c];
+      if (model.trace_flits)
+        $display("threshold %0d channel %0d slots %s", threshold, c, trace_text(trace));
+      position = 0;
+      while (position < trace.size() && trace[position] != TYPE_READ)
+        position++;
+      if (position != writes_first * 5)
+        model.fail($sformatf("threshold %0d: channel %0d placed %0d write slots ahead of the reads, expected %0d (%s)",
+                             threshold, c, position, writes_first * 5,
+                             trace_text(trace)));
+      read_slots = 0;
+      while (position < trace.size() && trace[position] == TYPE_READ) begin
+        position++;
+        read_slots++;
+      end
+      if (read_slots < 3 || position + (5 - writes_first) * 5 != trace.size())
+        model.fail($sformatf("threshold %0d: channel %0d reads not together ahead of the remaining writes (%s)",
+                             threshold, c, trace_text(trace)));
+    end
+  endtask
+
+  task automatic run_config();
+    bit [63:0] value;
+    bit [7:0] index;
+    packet_t packet;
+    // every index at its reset value
+    for (int i = 0; i < 256; i++)
+      if (i < 8'h08 || i > INDEX_LINK)
+        config_read(8'(i));
+      else
+        config_expect(8'(i), 0, '1);
+    wait_status(1200);
+
+    // writes everywhere, with read-backs in the next cycle and the one before
+    for (int i = 0; i < 40; i++) begin
+      index = random.chance(60) ? 8'(random.range(0, 5)) : 8'(random.range(0, 255));
+      value = random.next();
+      if (random.chance(50))
+        config_read(index);
+      config_write(index, value);
+      config_read(index);
+    end
+    for (int i = 0; i < 256; i++)
+      if (i < 8'h08 || i > INDEX_LINK)
+        config_read(8'(i));
+    wait_status(1500);
+    for (int c = 0; c < CHANNELS; c++)
+      set_limit(c, 16, 32, 64);
+    config_write(INDEX_LANE_ORDER, 0);
+    config_write(INDEX_PRIORITY, 24);
+    check_registers();
+
+    // read priority
+    priority_case(0, 5);
+    priority_case(63, 0);
+    priority_case(33, 0);
+    priority_case(3, 3);
+    config_write(INDEX_PRIORITY, 24);
+
+    // lane order of each group while flits flow
+    write_percent = 80;
+    gap_max = 2;
+    traffic_on = 4'he;
+    for (int value_index = 0; value_index < 5; value_index++) begin
+      int flits_before;
+      wait_core(60);
+      flits_before = model.flits;
+      config_write(INDEX_LANE_ORDER, 64'(value_index == 4 ? 0 : value_index + 1) | (random.next() & ~64'h3));
+      wait_core(80);
+      if (model.flits - flits_before < 4)
+        model.fail("too few flits while the lane order was changed");
+    end
+    config_write(INDEX_LANE_ORDER, 1);
+    config_write(INDEX_LANE_ORDER, 2);
+    wait_core(100);
+    traffic_on = 0;
+    wait_drained();
+    check_registers();
+
+    // configuration opcodes on channels 1 to 3 are dropped and counted
+    submit(1, config_packet(OPCODE_CONFIG_WRITE, 8'h01, 64'h00_0000));
+    submit(2, config_packet(OPCODE_CONFIG_READ, 8'h04, 0));
+    submit(3, config_packet(OPCODE_CONFIG_WRITE, INDEX_LANE_ORDER, 64'h1));
+    submit(3, config_packet(OPCODE_CONFIG_READ, 8'h00, 0));
+    // framing errors: wrong last, otherwise taken as usual
+    packet = read_packet(fresh_address());
+    packet.last = 0;
+    submit(0, packet);
+    packet = write_packet(fresh_address());
+    packet.last = 4'b1010;
+    submit(1, packet);
+    packet = write_packet(fresh_address());
+    packet.last = 4'b1001;
+    submit(2, packet);
+    packet = write_packet(fresh_address());
+    packet.last = 4'b0000;
+    submit(3, packet);
+    packet = write_packet(fresh_address());
+    packet.last = 4'b0111;
+    submit(3, packet);
+    packet = config_packet(OPCODE_CONFIG_WRITE, INDEX_PRIORITY, 64'd20);
+    packet.last = 0;
+    submit(0, packet);
+    wait_drained();
+    check_registers();
+    config_write(INDEX_PRIORITY, 24);
+
+    // the framing count stops at 255
+    for (int i = 0; i < 258; i++)
+      submit(2, config_packet(OPCODE_CONFIG_READ, 8'(random.range(0, 255)), 0));
+    wait_drained();
+    check_registers();
+  endtask
+
+  task automatic run_backpressure();
+    // every port fills its write buffer once and its read queue once; channel 0 fills behind held credits
+    // with two requests placed, so that its port stays open for the configuration packets that release it
+    for (int round = 0; round < 2; round++) begin
+      int base_writes[CHANNELS];
+      int base_reads[CHANNELS];
+      int expected[CHANNELS];
+      bit writes_full[CHANNELS];
+      for (int c = 0; c < CHANNELS; c++) begin
+        writes_full[c] = (c % 2) == round;
+        if (writes_full[c])
+          set_limit(c, 16, c == 0 ? 2 : 0, 64);
+        else
+          set_limit(c, c == 0 ? 2 : 0, 32, 64);
+        expected[c] = (writes_full[c] ? 32 : 64) + (c == 0 ? 2 : 0);
+      end
+      wait_sent();
+      wait_core(4);
+      model.current.channel[0].hold = 1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        base_writes[c] = model.current.channel[c].writes.size();
+        base_reads[c] = model.current.channel[c].reads.size();
+        // a request of the other kind right after the last that fits must wait too
+        for (int i = 0; i < expected[c] + 4; i++) begin
+          packet_t packet;
+          if (writes_full[c] == (i != expected[c]))
+            packet = write_packet(fresh_address());
+          else
+            packet = read_packet(fresh_address());
+          packet.gap = random.chance(40) ? random.range(1, 4) : 0;
+          submit(c, packet);
+        end
+      end
+      wait_core(400);
+      for (int c = 0; c < CHANNELS; c++) begin
+        int writes;
+        int reads;
+        writes = model.current.channel[c].writes.size() - base_writes[c];
+        reads = model.current.channel[c].reads.size() - base_reads[c];
+        if (writes != (writes_full[c] ? expected[c] : 0) || reads != (writes_full[c] ? 0 : expected[c]))
+          model.fail($sformatf("channel %0d took %0d writes and %0d reads with its %s full", c, writes, reads,
+                               writes_full[c] ? "write buffer" : "read queue"));
+      end
+      if (driver0.ready_low_cycles < 60 || driver1.ready_low_cycles < 60 || driver2.ready_low_cycles < 60 ||
+          driver3.ready_low_cycles < 60)
+        model.fail("ready not held low while a buffer is full");
+
+      // release: credits back on channel 0, then limits back everywhere
+      model.current.channel[0].hold = 0;
+      wait_core(40);
+      for (int c = 0; c < CHANNELS; c++)
+        set_limit(c, 16, 32, 64);
+      wait_drained(6000);
+      check_registers();
+    end
+
+    // no returns, then a burst, then writes at full rate until the limits close
+    write_percent = 100;
+    for (int c = 0; c < CHANNELS; c++)
+      model.current.channel[c].hold = 1;
+    traffic_on = 4'hf;
+    wait_core(150);
+    for (int c = 0; c < CHANNELS; c++)
+      model.current.channel[c].hold = 0;
+    wait_core(240);
+    // channel 0 stops first, so that its port has room for the configuration packets that follow
+    traffic_on = 4'he;
+    wait_core(60);
+    traffic_on = 0;
+    for (int c = 3; c >= 0; c--)
+      set_limit(c, 0, 0, 0);
+    wait_channel_sent(0);
+    wait_core(120);
+    begin
+      realtime closed;
+      int later;
+      closed = 0;
+      for (int c = 0; c < CHANNELS; c++)
+        if (model.limit_history[c][$].time_set > closed)
+          closed = model.limit_history[c][$].time_set;
+      later = 0;
+      foreach (model.flit_start[i])
+        if (model.flit_start[i] > closed)
+          later++;
+      $display("flits started after the limits closed: %0d", later);
+      if (later > 6)
+        model.fail($sformatf("%0d flits after the limits closed: the crossing FIFO held more than its watermark",
+                             later));
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      set_limit(c, 16, 32, 64);
+    wait_drained();
+    check_registers();
+  endtask
+
+  task automatic run_reset_core();
+    // every register and count away from its reset value
+    config_write(INDEX_LANE_ORDER, 3);
+    config_write(INDEX_PRIORITY, 40);
+    set_limit(2, 4, 32, 64);
+    set_limit(1, 15, 30, 60);
+    submit(3, config_packet(OPCODE_CONFIG_READ, INDEX_PRIORITY, 0));
+    model.return_now(0, 1, 0, 0, 0);
+    write_percent = 75;
+    traffic_on = 4'hf;
+    model.current.channel[2].hold = 1;
+    wait_core(400);
+
+    // reset in mid-traffic with credits outstanding on channel 2
+    traffic_on = 4'he;
+    wait_channel_sent(0);
+    model.idle_delay = 40;
+    core_reset_pulse(12, 1);
+    model.current.channel[2].hold = 0;
+    // returns before credit_idle is sampled are dropped without being counted
+    model.return_now(2, 3, 1, 4, 0);
+    model.return_now(0, 0, 2, 0, 0);
+    model.return_now(3, 1, 0, 9, 0);
+    ready_recovers();
+    // flush over, waiting for credit_idle
+    wait_core(12);
+    config_expect(INDEX_LINK, 64'h2, 64'h3);
+    wait_status();
+    wait_link();
+    model.idle_delay = 0;
+    for (int i = 0; i < 6; i++)
+      config_read(8'(i));
+    for (int c = 0; c < CHANNELS; c++)
+      config_expect(8'(INDEX_COUNT + c), 0, '1);
+    wait_status();
+    traffic_on = 4'hf;
+    wait_core(300);
+    traffic_on = 0;
+    wait_drained();
+    check_registers();
+
+    // the reset threshold puts the reads of every channel first
+    priority_case(24, 0, 0);
+
+    // reset with every channel busy
+    traffic_on = 4'hf;
+    wait_core(200);
+    model.idle_delay = 10;
+    core_reset_pulse(7, 1);
+    wait_link();
+    model.idle_delay = 0;
+    wait_core(200);
+    traffic_on = 0;
+    wait_drained();
+    check_registers();
+
+    // both domains in reset at once, in either order, with every channel busy
+    traffic_on = 4'hf;
+    wait_core(150);
+    fork
+      core_reset_pulse(14, 1);
+      begin
+        wait_core(4);
+        tx_reset_pulse(12, 0);
+      end
+    join
+    wait_link();
+    wait_core(150);
+    fork
+      tx_reset_pulse(14, 1);
+      begin
+        wait_core(5);
+        core_reset_pulse(6, 0);
+      end
+    join
+    wait_link();
+    wait_core(150);
+    traffic_on = 0;
+    wait_drained();
+    model.check_drained();
+    check_registers();
+
+    // short reset with the link idle, then a request in the first cycle
+    core_reset_pulse(3);
+    submit(1, read_packet(fresh_address()));
+    submit(2, write_packet(fresh_address()));
+    wait_link();
+    wait_drained();
+    check_registers();
+  endtask
+
+  task automatic tx_reset_pulse(int cycles, bit mid_flit = 1);
+    int waited;
+    waited = 0;
+    while (mid_flit && far_end.beat_count != 2 && waited < 400) begin
+      @(negedge clk_tx);
+      waited++;
+    end
+    #(0.2);
+    rst_tx_n = 0;
+    repeat (cycles) @(negedge clk_tx);
+    #(random.range(50, 1200) * 0.001);
+    rst_tx_n = 1;
+  endtask
+
+  task automatic run_reset_tx();
+    config_write(INDEX_LANE_ORDER, 2);
+    set_limit(1, 6, 32, 64);
+    write_percent = 75;
+    traffic_on = 4'hf;
+    model.current.channel[1].hold = 1;
+    wait_core(400);
+
+    // reset in mid-flit, held long, credit_idle late
+    traffic_on = 4'he;
+    wait_channel_sent(0);
+    model.idle_delay = 40;
+    fork
+      tx_reset_pulse(16);
+      begin
+        wait (rst_tx_n == 0);
+        wait_core(8);
+        config_expect(INDEX_LINK, 64'h1, 64'h1);
+        wait_status();
+      end
+    join
+    model.current.channel[1].hold = 0;
+    wait_core(25);
+    config_expect(INDEX_LINK, 64'h2, 64'h3);
+    wait_status();
+    wait_link();
+    model.idle_delay = 0;
+    traffic_on = 4'hf;
+    wait_core(300);
+
+    // second reset held long, credit_idle raised while clk_tx is still in reset
+    model.idle_in_tx_reset = 1;
+    tx_reset_pulse(40);
+    wait_link();
+    model.idle_in_tx_reset = 0;
+    wait_core(100);
+
+    // third reset short, credit_idle as soon as the far end is empty
+    tx_reset_pulse(3);
+    wait_link();
+    wait_core(200);
+
+    // a second reset while the far end still holds credit_idle low after the first
+    model.idle_delay = 60;
+    tx_reset_pulse(6);
+    wait_core(12);
+    tx_reset_pulse(4, 0);
+    wait_link();
+    model.idle_delay = 0;
+    wait_core(150);
+
+    // more resets at random points of the traffic, the later ones with mostly reads, many of them in pairs
+    for (int i = 0; i < 10; i++) begin
+      if (i == 4)
+        write_percent = 20;
+      model.idle_delay = random.range(0, 20);
+      tx_reset_pulse(random.range(2, 10), random.chance(70));
+      wait_link();
+      model.idle_delay = 0;
+      wait_core(random.range(40, 120));
+    end
+    traffic_on = 0;
+    wait_drained();
+    model.check_drained();
+    check_registers();
+  endtask
+
+  task automatic run_random();
+    write_percent = random.range(50, 90);
+    collide_percent = random.range(5, 40);
+    framing_percent = 3;
+    config_percent = 4;
+    gap_max = random.range(0, 4);
+    timed_reads = 1;
+    traffic_on = 4'hf;
+    for (int phase = 0; phase < 16; phase++) begin
+      int c;
+      wait_core(random.range(60, 160));
+      c = random.range(0, 3);
+      if (phase == 5) begin
+        model.idle_delay = random.range(0, 30);
+        model.idle_in_tx_reset = random.chance(50);
+        tx_reset_pulse(random.range(2, 30));
+        wait_link();
+        model.idle_delay = 0;
+        model.idle_in_tx_reset = 0;
+      end else if (phase == 11) begin
+        model.idle_delay = random.range(0, 30);
+        core_reset_pulse(random.range(3, 14), random.chance(50));
+        wait_link();
+        model.idle_delay = 0;
+      end else begin
+        case (random.range(0, 8))
+          // channel 0 keeps some credit, or a full buffer would shut out the configuration packets
+          0, 1: set_limit(c, random.range(c == 0, 20), random.range(c == 0, 34), random.range(c == 0 ? 4 : 0, 70));
+          2: config_write(INDEX_LANE_ORDER, random.next());
+          3: config_write(INDEX_PRIORITY, 64'(random.range(0, 63)));
+          4: begin
+            model.current.channel[c].hold = 1;
+            wait_core(random.range(20, 80));
+            model.current.channel[c].hold = 0;
+          end
+          5: begin
+            write_percent = random.range(40, 95);
+            gap_max = random.range(0, 4);
+            collide_percent = random.range(0, 60);
+          end
+          6: begin
+            // a quiet point: counts exact, then returns beyond them
+            traffic_on = 0;
+            for (int k = 0; k < CHANNELS; k++)
+              set_limit(k, random.range(4, 20), random.range(2, 34), random.range(8, 70));
+            wait_drained(8000);
+            model.return_now(c, random.range(1, 15), 0, random.range(0, 3), 0);
+            wait_core(4);
+            check_registers();
+            traffic_on = 4'hf;
+          end
+          default: ;
+        endcase
+      end
+    end
+    traffic_on = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      set_limit(c, 16, 32, 64);
+    wait_drained(8000);
+    model.check_drained();
+    check_registers();
+    $display("FIGURE random_read_latency_max %0d", model.latency_max);
+  endtask
+
+  initial begin
+    wait (started);
+    power_on();
+    case (test_name)
+      "workload": run_workload();
+      "idle_read": run_idle_read();
+      "light_reads": run_light_reads();
+      "ordering": run_ordering();
+      "credits": run_credits();
+      "config": run_config();
+      "backpressure": run_backpressure();
+      "reset_core": run_reset_core();
+      "reset_tx": run_reset_tx();
+      "random": run_random();
+      default: model.fail($sformatf("unknown test %s", test_name));
+    endcase
+    model.check_drained();
+    finish_run();
+  end
+
+endmodule
