@@ -1,7 +1,7 @@
 module drumlin_rqp
   import rqp_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 9
 ) (
   input  logic         clk_core,
   input  logic         clk_tx,
@@ -82,7 +82,8 @@ module drumlin_rqp
   logic [3:0][63:0]    write_command;
   logic [3:0][127:0]   write_data;
   logic [3:0][15:0]    write_mask;
-  logic [3:0][5:0]     write_count;
+  logic [3:0]          threshold_reached;
+  logic [3:0]          threshold_passed;
   logic [3:0][7:0]     framing_errors;
   logic                config_valid;
   logic                config_write;
@@ -107,6 +108,7 @@ module drumlin_rqp
   logic [3:0]          read_enter_valid;
   logic [3:0]          read_enter_bypass;
   logic [3:0][63:0]    read_enter_command;
+  logic [3:0]          read_waiting;
 
   // write windows
   logic [3:0][WINDOW_DEPTH-1:0] probe_match;
@@ -124,6 +126,7 @@ module drumlin_rqp
   // slot streams and scheduler
   logic [3:0]          read_ready;
   logic [3:0]          pair_ready;
+  logic [3:0]          read_unjudged;
   logic [3:0]          write_ready;
   logic [3:0]          write_is_command;
   logic [3:0]          write_is_last;
@@ -224,32 +227,34 @@ module drumlin_rqp
   rqp_ingress #(
     .CONFIG_PORT (1'b1)
   ) u_ingress0 (
-    .clock          (clk_core),
-    .reset          (core_reset),
-    .req_valid      (request_valid[0]),
-    .req_cmd        (request_command[0]),
-    .req_data       (request_data[0]),
-    .req_mask       (request_mask[0]),
-    .req_last       (request_last[0]),
-    .req_ready      (request_ready[0]),
-    .write_release  (grant_last[0]),
-    .read_release   (read_release[0]),
-    .read_valid     (read_valid[0]),
-    .read_command   (read_command[0]),
-    .write_valid    (write_valid[0]),
-    .write_first    (write_first[0]),
-    .write_beat     (write_beat[0]),
-    .write_number   (write_number[0]),
-    .write_command  (write_command[0]),
-    .write_data     (write_data[0]),
-    .write_mask     (write_mask[0]),
-    .config_valid   (config_valid),
-    .config_write   (config_write),
-    .config_index   (config_index),
-    .config_value   (config_value),
-    .config_tag     (config_tag),
-    .write_count    (write_count[0]),
-    .framing_errors (framing_errors[0])
+    .clock             (clk_core),
+    .reset             (core_reset),
+    .req_valid         (request_valid[0]),
+    .req_cmd           (request_command[0]),
+    .req_data          (request_data[0]),
+    .req_mask          (request_mask[0]),
+    .req_last          (request_last[0]),
+    .req_ready         (request_ready[0]),
+    .write_release     (grant_last[0]),
+    .read_release      (read_release[0]),
+    .write_threshold   (write_threshold),
+    .read_valid        (read_valid[0]),
+    .read_command      (read_command[0]),
+    .write_valid       (write_valid[0]),
+    .write_first       (write_first[0]),
+    .write_beat        (write_beat[0]),
+    .write_number      (write_number[0]),
+    .write_command     (write_command[0]),
+    .write_data        (write_data[0]),
+    .write_mask        (write_mask[0]),
+    .config_valid      (config_valid),
+    .config_write      (config_write),
+    .config_index      (config_index),
+    .config_value      (config_value),
+    .config_tag        (config_tag),
+    .threshold_reached (threshold_reached[0]),
+    .threshold_passed  (threshold_passed[0]),
+    .framing_errors    (framing_errors[0])
   );
 
   rqp_write_buffer u_write_buffer0 (
@@ -283,7 +288,8 @@ module drumlin_rqp
     .prefetch_space (read_space[0]),
     .enter_valid    (read_enter_valid[0]),
     .enter_bypass   (read_enter_bypass[0]),
-    .enter_command  (read_enter_command[0])
+    .enter_command  (read_enter_command[0]),
+    .waiting        (read_waiting[0])
   );
 
   rqp_write_window #(
@@ -322,6 +328,7 @@ module drumlin_rqp
     .read_enter_valid     (read_enter_valid[0]),
     .read_enter_bypass    (read_enter_bypass[0]),
     .read_enter_command   (read_enter_command[0]),
+    .read_waiting         (read_waiting[0]),
     .read_space           (read_space[0]),
     .probe_match          (probe_match[0]),
     .window_enter_valid   (window_enter_valid[0]),
@@ -344,6 +351,7 @@ module drumlin_rqp
     .mask_word            (command_mask_word[0]),
     .read_ready           (read_ready[0]),
     .pair_ready           (pair_ready[0]),
+    .read_unjudged        (read_unjudged[0]),
     .write_ready          (write_ready[0]),
     .write_is_command     (write_is_command[0]),
     .write_is_last        (write_is_last[0]),
@@ -357,32 +365,34 @@ module drumlin_rqp
   rqp_ingress #(
     .CONFIG_PORT (1'b0)
   ) u_ingress1 (
-    .clock          (clk_core),
-    .reset          (core_reset),
-    .req_valid      (request_valid[1]),
-    .req_cmd        (request_command[1]),
-    .req_data       (request_data[1]),
-    .req_mask       (request_mask[1]),
-    .req_last       (request_last[1]),
-    .req_ready      (request_ready[1]),
-    .write_release  (grant_last[1]),
-    .read_release   (read_release[1]),
-    .read_valid     (read_valid[1]),
-    .read_command   (read_command[1]),
-    .write_valid    (write_valid[1]),
-    .write_first    (write_first[1]),
-    .write_beat     (write_beat[1]),
-    .write_number   (write_number[1]),
-    .write_command  (write_command[1]),
-    .write_data     (write_data[1]),
-    .write_mask     (write_mask[1]),
-    .config_valid   (),
-    .config_write   (),
-    .config_index   (),
-    .config_value   (),
-    .config_tag     (),
-    .write_count    (write_count[1]),
-    .framing_errors (framing_errors[1])
+    .clock             (clk_core),
+    .reset             (core_reset),
+    .req_valid         (request_valid[1]),
+    .req_cmd           (request_command[1]),
+    .req_data          (request_data[1]),
+    .req_mask          (request_mask[1]),
+    .req_last          (request_last[1]),
+    .req_ready         (request_ready[1]),
+    .write_release     (grant_last[1]),
+    .read_release      (read_release[1]),
+    .write_threshold   (write_threshold),
+    .read_valid        (read_valid[1]),
+    .read_command      (read_command[1]),
+    .write_valid       (write_valid[1]),
+    .write_first       (write_first[1]),
+    .write_beat        (write_beat[1]),
+    .write_number      (write_number[1]),
+    .write_command     (write_command[1]),
+    .write_data        (write_data[1]),
+    .write_mask        (write_mask[1]),
+    .config_valid      (),
+    .config_write      (),
+    .config_index      (),
+    .config_value      (),
+    .config_tag        (),
+    .threshold_reached (threshold_reached[1]),
+    .threshold_passed  (threshold_passed[1]),
+    .framing_errors    (framing_errors[1])
   );
 
   rqp_write_buffer u_write_buffer1 (
@@ -416,7 +426,8 @@ module drumlin_rqp
     .prefetch_space (read_space[1]),
     .enter_valid    (read_enter_valid[1]),
     .enter_bypass   (read_enter_bypass[1]),
-    .enter_command  (read_enter_command[1])
+    .enter_command  (read_enter_command[1]),
+    .waiting        (read_waiting[1])
   );
 
   rqp_write_window #(
@@ -455,6 +466,7 @@ module drumlin_rqp
     .read_enter_valid     (read_enter_valid[1]),
     .read_enter_bypass    (read_enter_bypass[1]),
     .read_enter_command   (read_enter_command[1]),
+    .read_waiting         (read_waiting[1]),
     .read_space           (read_space[1]),
     .probe_match          (probe_match[1]),
     .window_enter_valid   (window_enter_valid[1]),
@@ -477,6 +489,7 @@ module drumlin_rqp
     .mask_word            (command_mask_word[1]),
     .read_ready           (read_ready[1]),
     .pair_ready           (pair_ready[1]),
+    .read_unjudged        (read_unjudged[1]),
     .write_ready          (write_ready[1]),
     .write_is_command     (write_is_command[1]),
     .write_is_last        (write_is_last[1]),
@@ -490,32 +503,34 @@ module drumlin_rqp
   rqp_ingress #(
     .CONFIG_PORT (1'b0)
   ) u_ingress2 (
-    .clock          (clk_core),
-    .reset          (core_reset),
-    .req_valid      (request_valid[2]),
-    .req_cmd        (request_command[2]),
-    .req_data       (request_data[2]),
-    .req_mask       (request_mask[2]),
-    .req_last       (request_last[2]),
-    .req_ready      (request_ready[2]),
-    .write_release  (grant_last[2]),
-    .read_release   (read_release[2]),
-    .read_valid     (read_valid[2]),
-    .read_command   (read_command[2]),
-    .write_valid    (write_valid[2]),
-    .write_first    (write_first[2]),
-    .write_beat     (write_beat[2]),
-    .write_number   (write_number[2]),
-    .write_command  (write_command[2]),
-    .write_data     (write_data[2]),
-    .write_mask     (write_mask[2]),
-    .config_valid   (),
-    .config_write   (),
-    .config_index   (),
-    .config_value   (),
-    .config_tag     (),
-    .write_count    (write_count[2]),
-    .framing_errors (framing_errors[2])
+    .clock             (clk_core),
+    .reset             (core_reset),
+    .req_valid         (request_valid[2]),
+    .req_cmd           (request_command[2]),
+    .req_data          (request_data[2]),
+    .req_mask          (request_mask[2]),
+    .req_last          (request_last[2]),
+    .req_ready         (request_ready[2]),
+    .write_release     (grant_last[2]),
+    .read_release      (read_release[2]),
+    .write_threshold   (write_threshold),
+    .read_valid        (read_valid[2]),
+    .read_command      (read_command[2]),
+    .write_valid       (write_valid[2]),
+    .write_first       (write_first[2]),
+    .write_beat        (write_beat[2]),
+    .write_number      (write_number[2]),
+    .write_command     (write_command[2]),
+    .write_data        (write_data[2]),
+    .write_mask        (write_mask[2]),
+    .config_valid      (),
+    .config_write      (),
+    .config_index      (),
+    .config_value      (),
+    .config_tag        (),
+    .threshold_reached (threshold_reached[2]),
+    .threshold_passed  (threshold_passed[2]),
+    .framing_errors    (framing_errors[2])
   );
 
   rqp_write_buffer u_write_buffer2 (
@@ -549,7 +564,8 @@ module drumlin_rqp
     .prefetch_space (read_space[2]),
     .enter_valid    (read_enter_valid[2]),
     .enter_bypass   (read_enter_bypass[2]),
-    .enter_command  (read_enter_command[2])
+    .enter_command  (read_enter_command[2]),
+    .waiting        (read_waiting[2])
   );
 
   rqp_write_window #(
@@ -588,6 +604,7 @@ module drumlin_rqp
     .read_enter_valid     (read_enter_valid[2]),
     .read_enter_bypass    (read_enter_bypass[2]),
     .read_enter_command   (read_enter_command[2]),
+    .read_waiting         (read_waiting[2]),
     .read_space           (read_space[2]),
     .probe_match          (probe_match[2]),
     .window_enter_valid   (window_enter_valid[2]),
@@ -610,6 +627,7 @@ module drumlin_rqp
     .mask_word            (command_mask_word[2]),
     .read_ready           (read_ready[2]),
     .pair_ready           (pair_ready[2]),
+    .read_unjudged        (read_unjudged[2]),
     .write_ready          (write_ready[2]),
     .write_is_command     (write_is_command[2]),
     .write_is_last        (write_is_last[2]),
@@ -623,32 +641,34 @@ module drumlin_rqp
   rqp_ingress #(
     .CONFIG_PORT (1'b0)
   ) u_ingress3 (
-    .clock          (clk_core),
-    .reset          (core_reset),
-    .req_valid      (request_valid[3]),
-    .req_cmd        (request_command[3]),
-    .req_data       (request_data[3]),
-    .req_mask       (request_mask[3]),
-    .req_last       (request_last[3]),
-    .req_ready      (request_ready[3]),
-    .write_release  (grant_last[3]),
-    .read_release   (read_release[3]),
-    .read_valid     (read_valid[3]),
-    .read_command   (read_command[3]),
-    .write_valid    (write_valid[3]),
-    .write_first    (write_first[3]),
-    .write_beat     (write_beat[3]),
-    .write_number   (write_number[3]),
-    .write_command  (write_command[3]),
-    .write_data     (write_data[3]),
-    .write_mask     (write_mask[3]),
-    .config_valid   (),
-    .config_write   (),
-    .config_index   (),
-    .config_value   (),
-    .config_tag     (),
-    .write_count    (write_count[3]),
-    .framing_errors (framing_errors[3])
+    .clock             (clk_core),
+    .reset             (core_reset),
+    .req_valid         (request_valid[3]),
+    .req_cmd           (request_command[3]),
+    .req_data          (request_data[3]),
+    .req_mask          (request_mask[3]),
+    .req_last          (request_last[3]),
+    .req_ready         (request_ready[3]),
+    .write_release     (grant_last[3]),
+    .read_release      (read_release[3]),
+    .write_threshold   (write_threshold),
+    .read_valid        (read_valid[3]),
+    .read_command      (read_command[3]),
+    .write_valid       (write_valid[3]),
+    .write_first       (write_first[3]),
+    .write_beat        (write_beat[3]),
+    .write_number      (write_number[3]),
+    .write_command     (write_command[3]),
+    .write_data        (write_data[3]),
+    .write_mask        (write_mask[3]),
+    .config_valid      (),
+    .config_write      (),
+    .config_index      (),
+    .config_value      (),
+    .config_tag        (),
+    .threshold_reached (threshold_reached[3]),
+    .threshold_passed  (threshold_passed[3]),
+    .framing_errors    (framing_errors[3])
   );
 
   rqp_write_buffer u_write_buffer3 (
@@ -682,7 +702,8 @@ module drumlin_rqp
     .prefetch_space (read_space[3]),
     .enter_valid    (read_enter_valid[3]),
     .enter_bypass   (read_enter_bypass[3]),
-    .enter_command  (read_enter_command[3])
+    .enter_command  (read_enter_command[3]),
+    .waiting        (read_waiting[3])
   );
 
   rqp_write_window #(
@@ -721,6 +742,7 @@ module drumlin_rqp
     .read_enter_valid     (read_enter_valid[3]),
     .read_enter_bypass    (read_enter_bypass[3]),
     .read_enter_command   (read_enter_command[3]),
+    .read_waiting         (read_waiting[3]),
     .read_space           (read_space[3]),
     .probe_match          (probe_match[3]),
     .window_enter_valid   (window_enter_valid[3]),
@@ -743,6 +765,7 @@ module drumlin_rqp
     .mask_word            (command_mask_word[3]),
     .read_ready           (read_ready[3]),
     .pair_ready           (pair_ready[3]),
+    .read_unjudged        (read_unjudged[3]),
     .write_ready          (write_ready[3]),
     .write_is_command     (write_is_command[3]),
     .write_is_last        (write_is_last[3]),
@@ -776,33 +799,34 @@ module drumlin_rqp
   );
 
   rqp_slot_scheduler u_slot_scheduler (
-    .clock            (clk_core),
-    .reset            (core_reset),
-    .link_flush       (link_flush),
-    .drop_busy        (drop_busy),
-    .read_ready       (read_ready),
-    .pair_ready       (pair_ready),
-    .write_ready      (write_ready),
-    .write_is_command (write_is_command),
-    .write_is_last    (write_is_last),
-    .write_count      (write_count),
-    .write_threshold  (write_threshold),
-    .room_read        (room_read),
-    .room_pair        (room_pair),
-    .room_write       (room_write),
-    .flits_held       (flits_held),
-    .header_pending   (header_pending),
-    .take_read        (take_read),
-    .take_pair        (take_pair),
-    .take_write       (take_write),
-    .take_command     (take_command),
-    .grant_valid      (grant_valid),
-    .grant_kind       (grant_kind),
-    .grant_last       (grant_last),
-    .grant_position   (grant_position),
-    .grant_beat       (grant_beat),
-    .grant_flit_end   (grant_flit_end),
-    .grant_close      (grant_close)
+    .clock             (clk_core),
+    .reset             (core_reset),
+    .link_flush        (link_flush),
+    .drop_busy         (drop_busy),
+    .read_ready        (read_ready),
+    .pair_ready        (pair_ready),
+    .write_ready       (write_ready),
+    .write_is_command  (write_is_command),
+    .write_is_last     (write_is_last),
+    .read_unjudged     (read_unjudged),
+    .threshold_reached (threshold_reached),
+    .threshold_passed  (threshold_passed),
+    .room_read         (room_read),
+    .room_pair         (room_pair),
+    .room_write        (room_write),
+    .flits_held        (flits_held),
+    .header_pending    (header_pending),
+    .take_read         (take_read),
+    .take_pair         (take_pair),
+    .take_write        (take_write),
+    .take_command      (take_command),
+    .grant_valid       (grant_valid),
+    .grant_kind        (grant_kind),
+    .grant_last        (grant_last),
+    .grant_position    (grant_position),
+    .grant_beat        (grant_beat),
+    .grant_flit_end    (grant_flit_end),
+    .grant_close       (grant_close)
   );
 
   rqp_flit_packer u_flit_packer (

@@ -33,7 +33,7 @@ module rqp_config
   logic        stage_valid;
   logic        stage_write;
   logic [7:0]  stage_index;
-  logic [5:0]  stage_value;
+  logic [1:0]  stage_value;
   logic [7:0]  stage_tag;
   logic [31:0] read_word;
   logic [31:0] status_word;
@@ -51,37 +51,38 @@ module rqp_config
     if (config_valid) begin
       stage_write <= config_write;
       stage_index <= config_index;
-      stage_value <= config_value[5:0];
+      stage_value <= config_value[1:0];
       stage_tag <= config_tag;
     end
   end
 
-  // The limits load straight from the ingress register, one edge ahead of the other registers. The
-  // credit pool registers its room from them, and decisions change at the second edge as for the others.
+  // The limits and the threshold load straight from the ingress register, one edge ahead of the other
+  // registers. The credit pool and the scheduler register their room and threshold compare from them,
+  // and decisions change at the second edge as for the others.
   always_ff @(posedge clock) begin
     if (reset) begin
       for (int c = 0; c < 4; c++) begin
         limit[c] <= 24'h402010;
       end
+      write_threshold <= 6'd24;
     end else if (config_valid && config_write) begin
       for (int c = 0; c < 4; c++) begin
         if (config_index == 8'(c)) begin
           limit[c] <= config_value[23:0];
         end
       end
+      if (config_index == 8'h04) begin
+        write_threshold <= config_value[5:0];
+      end
     end
   end
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      write_threshold <= 6'd24;
       lane_order <= 2'd0;
     end else if (stage_valid && stage_write) begin
-      if (stage_index == 8'h04) begin
-        write_threshold <= stage_value[5:0];
-      end
       if (stage_index == 8'h05) begin
-        lane_order <= stage_value[1:0];
+        lane_order <= stage_value;
       end
     end
   end

@@ -17,6 +17,7 @@ module rqp_ingress
   // requests placed, from the grant register
   input  logic         write_release,
   input  logic [1:0]   read_release,
+  input  logic [5:0]   write_threshold,
 
   // ingress register
   output logic         read_valid,
@@ -34,7 +35,8 @@ module rqp_ingress
   output logic [63:0]  config_value,
   output logic [7:0]   config_tag,
 
-  output logic [5:0]   write_count,
+  output logic         threshold_reached,
+  output logic         threshold_passed,
   output logic [7:0]   framing_errors
 );
 
@@ -42,11 +44,17 @@ module rqp_ingress
   logic        first;
   logic [1:0]  next_beat;
   logic [1:0]  next_beat_after;
+  logic [5:0]  write_count;
   logic        write_taken;
   logic        read_taken;
   logic [6:0]  reads_held;
   logic [5:0]  writes_after;
   logic [6:0]  reads_after;
+  logic        room_kept;
+  logic        room_read_taken;
+  logic        ready_idle;
+  logic        ready_later;
+  logic        ready_first;
 
   logic        beat_valid;
   logic [1:0]  beat_opcode;
@@ -76,10 +84,16 @@ module rqp_ingress
     end
   end
 
-  // Ready needs room for a whole packet of either kind, or the rest of a write. The room is formed
-  // with and without this cycle's packet, and the port inputs only select.
+  // Ready needs room for a whole packet of either kind, or the rest of a write. It is formed for each
+  // kind of beat taken in this cycle, and the port inputs only select.
   assign writes_after = write_count - {5'd0, write_release};
   assign reads_after = reads_held - {5'd0, read_release};
+  assign room_kept = (writes_after < 6'd32) & (reads_after < 7'd64);
+  assign room_read_taken = (writes_after < 6'd32) & (reads_after < 7'd63);
+  assign ready_idle = (next_beat != 2'd0) | room_kept;
+  assign ready_later = (next_beat != 2'd3) | room_kept;
+  assign ready_first = (req_cmd[1:0] == OPCODE_WRITE)
+                     | ((req_cmd[1:0] == OPCODE_READ) ? room_read_taken : room_kept);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -91,11 +105,13 @@ module rqp_ingress
       next_beat <= next_beat_after;
       write_count <= writes_after + {5'd0, write_taken};
       reads_held <= reads_after + {6'd0, read_taken};
-      req_ready <= (next_beat_after != 2'd0)
-                 | ((write_taken ? (writes_after < 6'd31) : (writes_after < 6'd32))
-                    & (read_taken ? (reads_after < 7'd63) : (reads_after < 7'd64)));
+      req_ready <= transfer ? (first ? ready_first : ready_later) : ready_idle;
     end
   end
+
+  // writes held against the threshold, before this cycle's decision
+  assign threshold_reached = writes_after >= write_threshold;
+  assign threshold_passed = writes_after > write_threshold;
 
   // order numbers: writes taken before a read, reads taken before a write
   always_ff @(posedge clock) begin

@@ -14,12 +14,14 @@ module rqp_read_queue (
   input  logic [2:0]  prefetch_space,
   output logic        enter_valid,
   output logic        enter_bypass,
-  output logic [63:0] enter_command
+  output logic [63:0] enter_command,
+  output logic        waiting
 );
 
   logic [6:0]  write_pointer;
   logic [6:0]  fetch_pointer;
   logic [6:0]  placed_pointer;
+  logic [6:0]  placed_after;
   logic        fetch;
   logic        bypass;
   logic        fetched;
@@ -46,18 +48,22 @@ module rqp_read_queue (
   assign bypass = read_valid & (fetch_pointer == write_pointer) & (in_flight == 3'd0) & (prefetch_space != 3'd0) & ~link_flush;
   assign fetch = (fetch_pointer != write_pointer) & (prefetch_space > in_flight) & ~link_flush;
 
+  // A flush refetches from the oldest unplaced read. Reads granted in the cycle the flush begins are
+  // placed too, so their release counts, else the fetch pointer falls behind the placed pointer.
+  assign placed_after = placed_pointer + {5'd0, read_release};
+
   always_ff @(posedge clock) begin
     if (reset) begin
       write_pointer <= 7'd0;
       fetch_pointer <= 7'd0;
       placed_pointer <= 7'd0;
     end else begin
-      placed_pointer <= placed_pointer + {5'd0, read_release};
+      placed_pointer <= placed_after;
       if (read_valid) begin
         write_pointer <= write_pointer + 7'd1;
       end
       if (link_flush) begin
-        fetch_pointer <= placed_pointer;
+        fetch_pointer <= placed_after;
       end else if (bypass || fetch) begin
         fetch_pointer <= fetch_pointer + 7'd1;
       end
@@ -84,6 +90,9 @@ module rqp_read_queue (
   always_ff @(posedge staging_clock) begin
     staging <= queue_word;
   end
+
+  // a read waits in the macro or in flight after this edge
+  assign waiting = (fetch_pointer != write_pointer) | (read_valid & ~bypass) | fetched;
 
   assign enter_valid = staging_valid | bypass;
   assign enter_bypass = bypass;

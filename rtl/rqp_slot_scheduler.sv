@@ -12,8 +12,11 @@ module rqp_slot_scheduler
   input  logic [3:0]           write_ready,
   input  logic [3:0]           write_is_command,
   input  logic [3:0]           write_is_last,
-  input  logic [3:0][5:0]      write_count,
-  input  logic [5:0]           write_threshold,
+  input  logic [3:0]           read_unjudged,
+
+  // writes held against the threshold, with and without one write fewer
+  input  logic [3:0]           threshold_reached,
+  input  logic [3:0]           threshold_passed,
 
   // credit room at the start of the cycle
   input  logic [3:0]           room_read,
@@ -54,6 +57,8 @@ module rqp_slot_scheduler
   logic [3:0] read_can;
   logic [3:0] pair_can;
   logic [3:0] write_can;
+  logic [3:0] writes_first;
+  logic [3:0] read_held;
   logic [3:0] pick_write;
   logic [3:0] request;
   logic [3:0][1:0] rank;
@@ -65,6 +70,7 @@ module rqp_slot_scheduler
   logic       flit_end;
   logic       close;
   logic [1:0] turn_next;
+  logic [3:0][1:0] distance;
 
   assign hold = link_flush | drop_busy;
 
@@ -89,23 +95,32 @@ module rqp_slot_scheduler
   assign position = slot[1:0];
   assign free = 3'd4 - {1'b0, position};
 
-  // per-channel choice between read and write
+  // Per-channel choice between read and write. With reads first, a write waits while the oldest
+  // read's eligibility is not known yet. A read known to be blocked by an ordering rule holds nothing,
+  // since it may be waiting for that very write.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
+      read_held[c] = read_unjudged[c] & room_read[c] & ~writes_first[c];
       read_can[c] = read_ready[c] & room_read[c];
       pair_can[c] = pair_ready[c] & room_pair[c];
-      write_can[c] = write_ready[c] & (~write_is_command[c] | room_write[c]);
+      write_can[c] = write_ready[c] & (~write_is_command[c] | room_write[c]) & ~read_held[c];
       request[c] = read_can[c] | write_can[c];
-      pick_write[c] = write_can[c] & (~read_can[c] | (write_count[c] >= write_threshold));
+      pick_write[c] = write_can[c] & (~read_can[c] | writes_first[c]);
     end
   end
 
   // channels take turns from the turn pointer
   always_comb begin
     for (int c = 0; c < 4; c++) begin
+      distance[c] = 2'(c) - turn;
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
       rank[c] = 2'd0;
       for (int j = 0; j < 4; j++) begin
-        if (j != c && request[j] && (2'(j - int'(turn)) < 2'(c - int'(turn)))) begin
+        if (j != c && request[j] && (distance[j] < distance[c])) begin
           rank[c] = rank[c] + 2'd1;
         end
       end
@@ -141,6 +156,20 @@ module rqp_slot_scheduler
       take_command[c] = grant[c] & pick_write[c] & write_is_command[c];
       take_pair[c] = grant[c] & ~pick_write[c] & pair_can[c];
       take_read[c] = grant[c] & ~pick_write[c] & ~pair_can[c];
+    end
+  end
+
+  // The threshold compare for the next decision is registered here. The ingress count still holds a
+  // write whose last data slot is placed now, so that decision selects the compare without it.
+  always_ff @(posedge clock) begin
+    for (int c = 0; c < 4; c++) begin
+      if (reset) begin
+        writes_first[c] <= 1'b0;
+      end else if (take_write[c] && write_is_last[c]) begin
+        writes_first[c] <= threshold_passed[c];
+      end else begin
+        writes_first[c] <= threshold_reached[c];
+      end
     end
   end
 

@@ -11,6 +11,7 @@ module rqp_slot_stream
   input  logic                            read_enter_valid,
   input  logic                            read_enter_bypass,
   input  logic [63:0]                     read_enter_command,
+  input  logic                            read_waiting,
   output logic [2:0]                      read_space,
 
   // write window
@@ -39,6 +40,7 @@ module rqp_slot_stream
   // scheduler
   output logic                            read_ready,
   output logic                            pair_ready,
+  output logic                            read_unjudged,
   output logic                            write_ready,
   output logic                            write_is_command,
   output logic                            write_is_last,
@@ -64,6 +66,7 @@ module rqp_slot_stream
   logic [READ_DEPTH-1:0]                   eligible_next;
   logic [1:0]                              head_next;
   logic [2:0]                              count_after [3];
+  logic [2:0]                              unjudged_after;
   logic [1:0]                              read_head;
   logic [1:0]                              read_tail;
   logic [2:0]                              read_count;
@@ -195,9 +198,13 @@ module rqp_slot_stream
   // the ingress register is younger than every write held and needs no order test.
   assign head_next = read_head + reads_taken;
 
+  // The oldest read is not judged yet while the prefetch queue is empty and a read waits in the queue
+  // macro or in flight, or while it has just entered from the macro.
   always_comb begin
     for (int t = 0; t < 3; t++) begin
       count_after[t] = read_count + {2'd0, read_enter_valid} - 3'(t);
+      unjudged_after[t] = ((count_after[t] == 3'd0) & read_waiting)
+                        | (read_enter_valid & ~read_enter_bypass & (read_head + 2'(t) == read_tail));
     end
   end
 
@@ -205,9 +212,11 @@ module rqp_slot_stream
     if (reset || link_flush) begin
       read_ready <= 1'b0;
       pair_ready <= 1'b0;
+      read_unjudged <= 1'b0;
     end else begin
       read_ready <= eligible_next[head_next];
       pair_ready <= eligible_next[head_next] & eligible_next[head_next + 2'd1];
+      read_unjudged <= unjudged_after[reads_taken];
     end
   end
 
@@ -395,6 +404,9 @@ module rqp_slot_stream
       write_count_limit: assert ({1'b0, write_count} + {1'b0, issued} <= 3'(WRITE_DEPTH));
       if (read_enter_valid) begin
         read_enters_free_entry: assert (!read_valid[read_tail]);
+      end
+      if (read_unjudged) begin
+        unjudged_read_not_ready: assert (!read_ready);
       end
       if (take_read || take_pair) begin
         read_taken_when_eligible: assert (read_ready);

@@ -58,10 +58,14 @@ module rqp_write_buffer (
     .read_data     (data_word[127:64])
   );
 
-  // byte mask of beats 0 to 2, written with beat 3
+  // Byte mask of beats 0 to 2, written with beat 3. Each beat's field is selected by a constant,
+  // because Yosys writes a part-select at a variable base with a negative base, which Verilator reads
+  // as zero.
   always_ff @(posedge clock) begin
-    if (write_valid && write_beat != 2'd3) begin
-      mask_low[16*write_beat +: 16] <= write_mask;
+    for (int k = 0; k < 3; k++) begin
+      if (write_valid && write_beat == 2'(k)) begin
+        mask_low[16*k +: 16] <= write_mask;
+      end
     end
   end
 
