@@ -233,6 +233,12 @@ Slot scheduler
 
 The scheduler makes one decision each core cycle from registered inputs. Each channel with an eligible slot
 requests. When it can place both a read and a write slot, it takes the read unless its buffer holds T or more writes.
+A write counts from the edge at which its first beat is written to the buffer until its last data slot is placed,
+and the count for the next decision already leaves out a write whose last data slot this decision places. While the
+priority puts reads first and the channel's oldest read is not yet judged (it is still in the macro, in flight, or in
+its first cycle in the prefetch queue), the channel's write slot is held, so that a read is never overtaken only
+because of the macro's latency. The hold ends within four cycles whatever the writes do, and a read that turns out
+to be blocked by an ordering rule holds nothing, so no deadlock can follow.
 Credit room for the next decision is registered from the counts, the limits and the return, for each possible spend
 of the cycle, so credits are spent in the same cycle as the decision and never twice.
 
@@ -326,6 +332,28 @@ Sizing
 ``WINDOW_DEPTH`` (8 to 24) sets the window's size, which moves the block's size the most. It is set after the first
 synthesis to come nearest 48,000 cells, with the throughput unchanged, because the window only limits how far reads
 can pass writes.
+
+.. list-table:: Synthesized cells (the flow's Yosys run, macros excluded)
+   :header-rows: 1
+
+   * - netlist
+     - ``WINDOW_DEPTH``
+     - cells
+   * - first synthesis (run r01)
+     - 16
+     - 52,034
+   * - after the first fixes
+     - 16
+     - 55,594
+   * - after the first fixes
+     - 12
+     - 51,361
+   * - chosen
+     - 9
+     - see the runs table
+
+Each window entry costs about 1,060 cells over the four channels, so a depth of 9 comes nearest 48,000. The
+workload run gives the same ``tx_cycles_per_flit`` (4.000) at 16, 12 and 9.
 
 Clock trees and forwarded clocks
 --------------------------------
