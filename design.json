@@ -63,6 +63,7 @@
       "+test=idle_read",
       "+test=light_reads",
       "+test=ordering",
+      "+test=passing_reads",
       "+test=credits",
       "+test=config",
       "+test=backpressure",

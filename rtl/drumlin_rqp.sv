@@ -121,7 +121,7 @@ module drumlin_rqp
   logic [3:0][7:0]     window_tail_number;
   logic [3:0]          window_bypass_clear;
   logic [3:0][INDEX_BITS-1:0] lookup_index;
-  logic [3:0][55:0]    lookup_entry;
+  logic [3:0][61:0]    lookup_entry;
 
   // slot streams and scheduler
   logic [3:0]          read_ready;

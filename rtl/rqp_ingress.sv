@@ -62,9 +62,9 @@ module rqp_ingress
   logic        beat_last;
   logic [47:0] beat_command;
   logic [7:0]  writes_before;
-  logic [7:0]  reads_before;
+  logic [13:0] reads_before;
   logic [7:0]  write_total;
-  logic [7:0]  read_total;
+  logic [13:0] read_total;
   logic        framing_error;
 
   // packet framing follows the opcode of the first beat
@@ -117,10 +117,10 @@ module rqp_ingress
   always_ff @(posedge clock) begin
     if (reset) begin
       write_total <= 8'd0;
-      read_total <= 8'd0;
+      read_total <= 14'd0;
     end else begin
       write_total <= write_total + {7'd0, write_taken};
-      read_total <= read_total + {7'd0, read_taken};
+      read_total <= read_total + {13'd0, read_taken};
     end
   end
 
@@ -154,7 +154,7 @@ module rqp_ingress
   assign write_first = write_valid & (beat_index == 2'd0);
   assign write_beat = beat_index;
   assign write_number = writes_before;
-  assign write_command = {beat_command, 6'd0, reads_before, OPCODE_WRITE};
+  assign write_command = {beat_command, reads_before, OPCODE_WRITE};
 
   // configuration packets are taken on the configuration port only
   assign config_valid = CONFIG_PORT & beat_valid & beat_opcode[1];

@@ -26,7 +26,7 @@ module rqp_slot_stream
   input  logic [7:0]                      window_tail_number,
   input  logic                            window_bypass_clear,
   output logic [$clog2(WINDOW_DEPTH)-1:0] lookup_index,
-  input  logic [55:0]                     lookup_entry,
+  input  logic [61:0]                     lookup_entry,
 
   // write buffer
   input  logic [7:0]                      complete_number,
@@ -84,9 +84,9 @@ module rqp_slot_stream
   logic [1:0]                              write_head;
   logic [1:0]                              write_tail;
   logic [1:0]                              write_count;
-  logic [7:0]                              reads_placed;
-  logic [7:0]                              pending_start;
-  logic [7:0]                              placed_after [3];
+  logic [13:0]                             reads_placed;
+  logic [13:0]                             pending_start;
+  logic [13:0]                             placed_after [3];
   logic [6:0]                              start_left [3];
   logic [6:0]                              entry_left [WRITE_DEPTH][3];
   logic [2:0]                              start_blocked;
@@ -105,7 +105,7 @@ module rqp_slot_stream
   logic                                    issue;
   logic                                    issued;
   logic [2:0]                              issued_phase;
-  logic [7:0]                              issued_reads;
+  logic [13:0]                             issued_reads;
   logic [127:0]                            returned_slot;
 
   // slot taken in the previous cycle
@@ -257,11 +257,11 @@ module rqp_slot_stream
   always_ff @(posedge clock) begin
     if (issue) begin
       issued_phase <= prefetch_phase;
-      issued_reads <= lookup_entry[7:0];
+      issued_reads <= lookup_entry[13:0];
     end
   end
 
-  assign returned_slot = (issued_phase == 3'd0) ? {mask_word, lookup_entry[55:8], 14'd0, OPCODE_WRITE} : data_word;
+  assign returned_slot = (issued_phase == 3'd0) ? {mask_word, lookup_entry[61:14], 14'd0, OPCODE_WRITE} : data_word;
 
   for (genvar e = 0; e < WRITE_DEPTH; e++) begin : gen_write
     rqp_clock_gate u_gate (
@@ -291,9 +291,9 @@ module rqp_slot_stream
 
   always_comb begin
     for (int t = 0; t < 3; t++) begin
-      placed_after[t] = reads_placed + 8'(t);
-      start_left[t] = ($signed(pending_start) > $signed(8'(t))) ? 7'(pending_start - 8'(t)) : 7'd0;
-      start_blocked[t] = $signed(pending_start) > $signed(8'(t));
+      placed_after[t] = reads_placed + 14'(t);
+      start_left[t] = ($signed(pending_start) > $signed(14'(t))) ? 7'(pending_start - 14'(t)) : 7'd0;
+      start_blocked[t] = $signed(pending_start) > $signed(14'(t));
       for (int e = 0; e < WRITE_DEPTH; e++) begin
         entry_left[e][t] = (write_entry_pending[e] > 7'(t)) ? write_entry_pending[e] - 7'(t) : 7'd0;
         entry_blocked[e][t] = write_entry_pending[e] > 7'(t);
@@ -303,7 +303,7 @@ module rqp_slot_stream
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      reads_placed <= 8'd0;
+      reads_placed <= 14'd0;
     end else begin
       reads_placed <= placed_after[reads_taken];
     end

@@ -32,15 +32,15 @@ module rqp_write_window #(
   output logic [7:0]                      head_number,
   output logic [7:0]                      tail_number,
   input  logic [$clog2(WINDOW_DEPTH)-1:0] lookup_index,
-  output logic [55:0]                     lookup_entry
+  output logic [61:0]                     lookup_entry
 );
 
   localparam int INDEX_BITS = $clog2(WINDOW_DEPTH);
   localparam logic [INDEX_BITS-1:0] LAST_INDEX = INDEX_BITS'(WINDOW_DEPTH - 1);
   localparam logic [INDEX_BITS:0] DEPTH = (INDEX_BITS + 1)'(WINDOW_DEPTH);
 
-  // entry: address 55:16, tag 15:8, reads taken before the write 7:0
-  logic [55:0]                   entry [WINDOW_DEPTH];
+  // entry: address 61:22, tag 21:14, reads taken before the write 13:0
+  logic [61:0]                   entry [WINDOW_DEPTH];
   logic [WINDOW_DEPTH-1:0]       entry_valid;
   logic [WINDOW_DEPTH-1:0]       entry_clock;
   logic [INDEX_BITS-1:0]         tail_index;
@@ -48,11 +48,11 @@ module rqp_write_window #(
   logic [5:0]                    outside_count;
   logic                          refill_issued;
   logic                          staging_valid;
-  logic [55:0]                   staging;
+  logic [61:0]                   staging;
   logic                          staging_clock;
 
   logic                          direct;
-  logic [55:0]                   enter_word;
+  logic [61:0]                   enter_word;
   logic [7:0]                    older_count;
   logic                          outside_after;
   logic                          entering_older;
@@ -63,10 +63,10 @@ module rqp_write_window #(
   // a write enters straight from ingress only when none waits outside
   assign direct = first_valid & (outside_count == 6'd0) & (count < DEPTH);
   assign enter_valid = direct | staging_valid;
-  assign enter_word = staging_valid ? staging : {first_command[63:16], first_command[9:2]};
+  assign enter_word = staging_valid ? staging : {first_command[63:16], first_command[15:2]};
   assign enter_index = tail_index;
   assign enter_number = tail_number;
-  assign enter_address = enter_word[55:16];
+  assign enter_address = enter_word[61:22];
 
   for (genvar k = 0; k < WINDOW_DEPTH; k++) begin : gen_entry
     rqp_clock_gate u_gate (
@@ -75,7 +75,7 @@ module rqp_write_window #(
       .gated_clock (entry_clock[k])
     );
 
-    logic [55:0] stored;
+    logic [61:0] stored;
 
     always_ff @(posedge entry_clock[k]) begin
       stored <= enter_word;
@@ -142,7 +142,7 @@ module rqp_write_window #(
   );
 
   always_ff @(posedge staging_clock) begin
-    staging <= {command_word[63:16], command_word[9:2]};
+    staging <= {command_word[63:16], command_word[15:2]};
   end
 
   // Older writes of the window at the probe's address, leaving out the head that leaves this cycle. A
@@ -152,7 +152,7 @@ module rqp_write_window #(
 
   // entering writes are compared by source to keep the ingress write off the bypass read's path
   assign entering_older = {{(7 - INDEX_BITS){1'b0}}, count} < older_count;
-  assign refill_match = staging_valid & entering_older & (staging[55:16] == probe_command[63:24]);
+  assign refill_match = staging_valid & entering_older & (staging[61:22] == probe_command[63:24]);
   assign direct_match = direct & entering_older & (first_command[63:24] == probe_command[63:24]);
 
   always_comb begin
@@ -166,7 +166,7 @@ module rqp_write_window #(
       held_match[k] = entry_valid[k]
                     & ~(write_release & (head_index == INDEX_BITS'(k)))
                     & ({{(7 - INDEX_BITS){1'b0}}, offset} < older_count)
-                    & (entry[k][55:16] == probe_command[63:24]);
+                    & (entry[k][61:22] == probe_command[63:24]);
       probe_match[k] = held_match[k] | ((tail_index == INDEX_BITS'(k)) & (refill_match | direct_match));
     end
   end

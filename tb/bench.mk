@@ -14,6 +14,7 @@ define BENCH_RUNS
 +test=idle_read
 +test=light_reads
 +test=ordering
++test=passing_reads
 +test=credits
 +test=config
 +test=backpressure

@@ -301,6 +301,7 @@ module drumlin_rqp_tb;
     packet.beats = opcode == OPCODE_WRITE ? 4 : 1;
     packet.last = opcode == OPCODE_WRITE ? 4'b1000 : 4'b0001;
     packet.gap = 0;
+    packet.pause = '{0, 0, 0, 0};
     packet.timed = 0;
     packet.expect_given = 0;
     packet.expect_value = 0;
@@ -455,6 +456,7 @@ module drumlin_rqp_tb;
   int gap_max = 0;
   int collide_percent = 0;
   int framing_percent = 0;
+  int pause_percent = 0;
   int config_percent = 0;
   bit timed_reads = 0;
   int queue_depth = 3;
@@ -482,6 +484,9 @@ module drumlin_rqp_tb;
       packet = write_packet(pick_address());
       if (random.chance(framing_percent))
         packet.last = 4'(random.next());
+      if (random.chance(pause_percent))
+        for (int k = 1; k < 4; k++)
+          packet.pause[k] = random.range(0, 3);
     end else begin
       packet = read_packet(pick_address(), timed_reads);
       if (random.chance(framing_percent))
@@ -726,7 +731,24 @@ module drumlin_rqp_tb;
     for (int c = 0; c < CHANNELS; c++)
       set_limit(c, 16, 32, 64);
 
+    mask_patterns();
+
+    // a read to the address of the write just before it, at every distance, so that one meets the write's
+    // last data slot in its cycle
+    for (int distance = 0; distance < 24; distance++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        packet_t packet;
+        target = fresh_address();
+        submit(c, write_packet(target));
+        packet = read_packet(target);
+        packet.gap = (distance + 3 * c) % 24;
+        submit(c, packet);
+      end
+      wait_drained();
+    end
+
     // same addresses on every channel, priorities changing
+    pause_percent = 30;
     collide_percent = 60;
     write_percent = 55;
     gap_max = 3;
@@ -742,6 +764,47 @@ module drumlin_rqp_tb;
     wait_drained();
     config_write(INDEX_PRIORITY, 24);
     check_registers();
+  endtask
+
+  // Every channel holds 31 writes behind a write limit of zero, with walking masks and pauses between beats.
+  // One burst is left free, so that channel 0 still takes the configuration packets.
+  task automatic mask_patterns();
+    bit [39:0] target[CHANNELS];
+    for (int c = 0; c < CHANNELS; c++)
+      set_limit(c, 16, 0, 64);
+    wait_sent();
+    wait_core(4);
+    for (int c = 0; c < CHANNELS; c++) begin
+      target[c] = fresh_address();
+      for (int i = 0; i < 31; i++) begin
+        packet_t packet;
+        packet = write_packet(i == 20 + c ? target[c] : fresh_address());
+        for (int k = 0; k < 4; k++) begin
+          packet.mask[k] = 16'h1 << ((i + 5 * k + c) % 16);
+          if (i >= 16)
+            packet.mask[k] = ~packet.mask[k];
+          packet.pause[k] = k == 0 ? 0 : (i + k + c) % 4;
+        end
+        submit(c, packet);
+      end
+    end
+    wait_sent();
+    for (int c = 0; c < CHANNELS; c++)
+      set_limit(c, 16, 0, 64);
+    wait_core(4);
+
+    // a read to the address of a write beyond the window waits for it
+    for (int c = 0; c < CHANNELS; c++) begin
+      submit(c, read_packet(fresh_address()));
+      submit(c, read_packet(target[c]));
+    end
+    wait_core(60);
+    for (int c = 0; c < CHANNELS; c++)
+      if (model.current.channel[c].cursor.next_read >= model.current.channel[c].reads.size())
+        model.fail($sformatf("channel %0d read passed an older write to its address beyond the window", c));
+    for (int c = 0; c < CHANNELS; c++)
+      set_limit(c, 16, 32, 64);
+    wait_drained(6000);
   endtask
 
   task automatic expect_delivered(int c, int reads, int writes, string what);
@@ -1035,6 +1098,9 @@ module drumlin_rqp_tb;
     priority_case(63, 0);
     priority_case(33, 0);
     priority_case(3, 3);
+    priority_case(5, 1);
+    priority_case(6, 0);
+    priority_case(1, 5);
     config_write(INDEX_PRIORITY, 24);
 
     // lane order of each group while flits flow
@@ -1088,6 +1154,22 @@ module drumlin_rqp_tb;
     // the framing count stops at 255
     for (int i = 0; i < 258; i++)
       submit(2, config_packet(OPCODE_CONFIG_READ, 8'(random.range(0, 255)), 0));
+    wait_drained();
+    check_registers();
+  endtask
+
+  // 200 reads to other addresses pass two writes held by a write limit of zero
+  task automatic run_passing_reads();
+    set_limit(1, 16, 0, 64);
+    wait_sent();
+    wait_core(4);
+    submit(1, write_packet(fresh_address()));
+    submit(1, write_packet(fresh_address()));
+    for (int i = 0; i < 200; i++)
+      submit(1, read_packet(fresh_address()));
+    wait_sent(8000);
+    wait_core(40);
+    set_limit(1, 16, 32, 64);
     wait_drained();
     check_registers();
   endtask
@@ -1276,6 +1358,18 @@ module drumlin_rqp_tb;
     wait_link();
     wait_drained();
     check_registers();
+
+    // resets shorter than a cycle while every channel is busy
+    traffic_on = 4'hf;
+    for (int i = 0; i < 3; i++) begin
+      wait_core(120);
+      core_reset_pulse(0, i != 1);
+      wait_link();
+    end
+    wait_core(100);
+    traffic_on = 0;
+    wait_drained();
+    check_registers();
   endtask
 
   task automatic tx_reset_pulse(int cycles, bit mid_flit = 1);
@@ -1334,6 +1428,13 @@ module drumlin_rqp_tb;
     wait_link();
     wait_core(200);
 
+    // resets shorter than a transmit cycle
+    for (int i = 0; i < 2; i++) begin
+      tx_reset_pulse(0, i == 0);
+      wait_link();
+      wait_core(100);
+    end
+
     // a second reset while the far end still holds credit_idle low after the first
     model.idle_delay = 60;
     tx_reset_pulse(6);
@@ -1363,6 +1464,7 @@ module drumlin_rqp_tb;
     write_percent = random.range(50, 90);
     collide_percent = random.range(5, 40);
     framing_percent = 3;
+    pause_percent = 25;
     config_percent = 4;
     gap_max = random.range(0, 4);
     timed_reads = 1;
@@ -1434,6 +1536,7 @@ module drumlin_rqp_tb;
       "credits": run_credits();
       "config": run_config();
       "backpressure": run_backpressure();
+      "passing_reads": run_passing_reads();
       "reset_core": run_reset_core();
       "reset_tx": run_reset_tx();
       "random": run_random();

@@ -15,6 +15,7 @@ module rqp_channel_driver
   bit ready_seen = 0;
   int beat = 0;
   int gap = 0;
+  int pause = 0;
   bit active = 0;
   bit gap_loaded = 0;
   packet_t packet;
@@ -80,12 +81,15 @@ module rqp_channel_driver
         active = 0;
         beat = 0;
       end
+      pause = 0;
     end else if (valid && ready_seen) begin
       if (beat == 0)
         first_beat(c);
       if (packet.last[beat] != (beat == packet.beats - 1))
         model.count_framing(c, edge_time);
       beat++;
+      if (beat < packet.beats)
+        pause = packet.pause[beat];
       if (beat == packet.beats) begin
         void'(model.to_send[c].pop_front());
         active = 0;
@@ -115,7 +119,15 @@ module rqp_channel_driver
         gap--;
     end
 
-    if (active) begin
+    // valid falls between the beats of a packet, with the other fields changing
+    if (active && pause != 0) begin
+      pause--;
+      valid <= 0;
+      cmd <= unread_command();
+      data <= {scramble(), scramble()};
+      mask <= 16'(scramble());
+      last <= junk[40];
+    end else if (active) begin
       valid <= 1;
       cmd <= beat == 0 ? packet.cmd : unread_command();
       data <= packet.data[beat];
