@@ -202,10 +202,16 @@ the command slot of the oldest write whose last data slot is not placed.
 Order stamps
 ~~~~~~~~~~~~
 
-Each channel counts the writes and the reads that it takes, in eight bits. A read records the number of writes taken
-before it, and a write the number of reads taken before it. A write is older than a read when its number is below
-the read's record, in modulo-256 arithmetic. A channel holds at most 32 writes and 64 reads, so the numbers compared
-never lie 128 or more apart.
+Each channel counts the writes that it takes in eight bits, and the reads that it takes and places in fourteen. A
+read records the number of writes taken before it, in the reserved command bits 9:2, and a write the number of reads
+taken before it, in bits 15:2. Both records are cleared before the command is sent. A read is younger than a window
+entry when its record is above the entry's number, in modulo-256 arithmetic, and since a channel holds at most 32
+writes and writes never pass older reads, these numbers never lie 128 or more apart. Reads may pass a waiting write
+without bound, so the write-after-read test compares the write's record with the count of reads placed in fourteen
+bits. The test is exact while fewer than 8,192 reads pass one waiting write. A write that more reads pass (which takes
+a write limit held at zero for thousands of cycles) waits until the count comes round again, and this is listed as a
+known limit. With eight bits the limit was 128 reads, which the bench's ``passing_reads`` run shows (two writes held
+by a write limit of zero while 200 reads pass them).
 
 Write window and match
 ~~~~~~~~~~~~~~~~~~~~~~

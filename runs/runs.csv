@@ -5,3 +5,8 @@ r03_make_flow,uncommitted,placed,20.4,0.0,-25.6,0,,13857,61668
 r04_placed_checks,uncommitted,placed,1.2,0.0,-25.7,0,,13862,61919
 r05_lane_pin_layer,uncommitted,placed,0.1,0.0,-25.7,0,,13910,62320
 r10_window_depth,bb2eb11,placed,49.3,0.0,-25.7,0,,12790,54396
+r06_scan_insertion,uncommitted,scan,-121.2,-6976.1,-17.4,,,14664,
+r07_clock_trees,uncommitted,cts,1.4,0.0,13.5,,,16001,
+r08_chain_order,uncommitted,global_route,9.4,0.0,9.2,0,,16010,
+r09_notch_pin_access,uncommitted,routed,3.4,0.0,5.7,0,0,16010,
+r11_passing_reads,d454299,bench,,,,,,,

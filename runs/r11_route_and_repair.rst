@@ -1,0 +1,25 @@
+Detailed route and the repair on extracted wires
+================================================
+
+With the chain order fixed (r08) and the notch pins on M5 (r09), ``flow/route.tcl`` ran in 34 minutes: global route
+in about a minute with no overflow (592,277 um), repair at global route, then detailed route, clean at the seventh
+iteration of stubborn tiles::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+Sign-off on that layout (``--only timing,layout``) passed slack in every mode and corner (worst setup 3.4 ps, hold
+5.7 ps), clocks, routing, grid, placement and macros, and failed two electrical items::
+
+   fail slew/func/SS: 83 pins over; worst _73938_/A 0.4294 ns (at most 0.32)
+   fail port_buffers: 14 ports meet logic with no buffer or pad between: req0_cmd[0], req0_cmd[1], req0_valid, ...
+
+The slew is one BUFx10 from placement driving 110 loads over the routed wire. The port buffers were taken out by
+setup repair's buffer removal on the critical request inputs. ``flow/route_repair.tcl`` was added as a stage of its
+own: it extracts the routes, buffers every input port that reaches logic again, repairs slew on placement estimates
+(``repair_design`` ignores read parasitics), then hold and setup on the extracted ones, and routes again only the
+nets whose connections or cells changed. All setup repairs now keep buffers (``-skip_buffer_removal``).
+
+Two false starts of the repair stage are worth keeping in mind. Counting a port whose loads are hold cells
+(``HB*``) as unbuffered put 806 new buffers on the input paths. ``repair_design`` after ``read_spef`` reported
+``EST-0027`` and worked without wire load, so it saw 2 of the slow nets.
