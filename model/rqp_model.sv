@@ -67,6 +67,7 @@ package rqp_model_pkg;
     bit [3:0] last;
     int beats;
     int gap;
+    int pause[4];
     bit timed;
     bit expect_given;
     bit [63:0] expect_value;

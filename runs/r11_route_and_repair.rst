@@ -15,11 +15,37 @@ Sign-off on that layout (``--only timing,layout``) passed slack in every mode an
    fail port_buffers: 14 ports meet logic with no buffer or pad between: req0_cmd[0], req0_cmd[1], req0_valid, ...
 
 The slew is one BUFx10 from placement driving 110 loads over the routed wire. The port buffers were taken out by
-setup repair's buffer removal on the critical request inputs. ``flow/route_repair.tcl`` was added as a stage of its
-own: it extracts the routes, buffers every input port that reaches logic again, repairs slew on placement estimates
-(``repair_design`` ignores read parasitics), then hold and setup on the extracted ones, and routes again only the
-nets whose connections or cells changed. All setup repairs now keep buffers (``-skip_buffer_removal``).
+setup repair's buffer removal on the critical request inputs.
 
-Two false starts of the repair stage are worth keeping in mind. Counting a port whose loads are hold cells
-(``HB*``) as unbuffered put 806 new buffers on the input paths. ``repair_design`` after ``read_spef`` reported
-``EST-0027`` and worked without wire load, so it saw 2 of the slow nets.
+A repair stage on the routed database was tried: extract, buffer every input port that reaches logic again, repair
+slew on placement estimates (``repair_design`` ignores read parasitics), then hold and setup on the extracted ones,
+and route again only the nets whose connections, cells or places changed. It did not finish:
+
+* Counting a port whose loads are hold cells (``HB*``) as unbuffered put 806 new buffers on the input paths.
+* ``repair_design`` after ``read_spef`` reported ``EST-0027`` and worked without wire load, so it saw 2 slow nets.
+* With moved neighbours not detected, the incremental route ended in ``checkConnectivity break`` on about a thousand
+  nets and a crash (signal 11).
+* With every existing cell locked, 14 port buffers, 12 hold buffers and 6 slew buffers touched 73 nets, but the
+  incremental detailed route reported 1,901,516 violations at 80% of its first iteration and was stopped.
+
+So the hand-off layout is the routed database without that stage. What is kept for the next build: every setup
+repair keeps buffers (``-skip_buffer_removal``), and the repair at global route uses a slew margin of 25%. Neither
+was run to the end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, routed layout)
+     - value
+   * - worst setup slack
+     - 3.4 ps
+   * - worst hold slack
+     - 5.7 ps
+   * - router violations
+     - 0
+   * - wire length
+     - 471,570 um
+   * - slew over 320 ps
+     - 83 pins (one net)
+   * - input ports without a buffer
+     - 14

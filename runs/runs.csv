@@ -9,4 +9,5 @@ r06_scan_insertion,uncommitted,scan,-121.2,-6976.1,-17.4,,,14664,
 r07_clock_trees,uncommitted,cts,1.4,0.0,13.5,,,16001,
 r08_chain_order,uncommitted,global_route,9.4,0.0,9.2,0,,16010,
 r09_notch_pin_access,uncommitted,routed,3.4,0.0,5.7,0,0,16010,
-r11_passing_reads,d454299,bench,,,,,,,
+r12_passing_reads,d454299,bench,,,,,,,
+r11_route_and_repair,uncommitted,final,3.4,0.0,5.7,0,0,16010,67445

@@ -1,0 +1,72 @@
+BACKEND_THREADS := 8
+BACKEND_RUN := THREADS=$(BACKEND_THREADS) $(OPENROAD)
+BACKEND_SETTINGS := checks
+VIEW_CORNERS := SS TT FF
+SIGNOFF_CORNERS := SS FF
+SCAN_SIM_STAGE ?= final
+
+.PHONY: scan cts routed final gds views lane-report clock-report slvt-report scan-sim own-checks
+
+scan: $(FLOW_OUT)/scan/$(DESIGN).odb
+cts: $(FLOW_OUT)/cts/$(DESIGN).odb
+routed: $(FLOW_OUT)/routed/$(DESIGN).odb
+final: $(FLOW_OUT)/final/$(DESIGN).odb
+gds: $(FLOW_OUT)/final/$(DESIGN).gds
+views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_OUT)/views/$(DESIGN)_$(corner).lib)
+
+# scan: flip-flops to scan twins, chains stitched by location
+$(FLOW_OUT)/stamps/scan: $(FLOW_OUT)/placed/$(DESIGN).odb FORCE
+	$(call stamp,scan,flow/scan.tcl $(OPEN_TCL) $(CONSTRAINTS) $<,$(BACKEND_SETTINGS))
+$(FLOW_OUT)/scan/$(DESIGN).odb: $(FLOW_OUT)/stamps/scan
+	$(call run,scan,$(BACKEND_RUN) flow/scan.tcl)
+
+# clock trees, trunk delay, repair at both corners
+$(FLOW_OUT)/stamps/cts: $(FLOW_OUT)/scan/$(DESIGN).odb FORCE
+	$(call stamp,cts,flow/cts.tcl $(OPEN_TCL) $(CONSTRAINTS) $<,$(BACKEND_SETTINGS))
+$(FLOW_OUT)/cts/$(DESIGN).odb: $(FLOW_OUT)/stamps/cts
+	$(call run,cts,$(BACKEND_RUN) flow/cts.tcl)
+
+# global and detailed routing
+$(FLOW_OUT)/stamps/routed: $(FLOW_OUT)/cts/$(DESIGN).odb FORCE
+	$(call stamp,routed,flow/route.tcl $(OPEN_TCL) $(CONSTRAINTS) $<,$(BACKEND_SETTINGS))
+$(FLOW_OUT)/routed/$(DESIGN).odb: $(FLOW_OUT)/stamps/routed
+	$(call run,routed,$(BACKEND_RUN) flow/route.tcl)
+
+# fill, final database and netlist, GDS and the layout picture
+$(FLOW_OUT)/stamps/final: $(FLOW_OUT)/routed/$(DESIGN).odb FORCE
+	$(call stamp,final,flow/finish.tcl $(OPEN_TCL) $<,$(BACKEND_SETTINGS))
+$(FLOW_OUT)/final/$(DESIGN).odb: $(FLOW_OUT)/stamps/final
+	$(call run,final,$(BACKEND_RUN) flow/finish.tcl)
+$(FLOW_OUT)/final/$(DESIGN).gds $(FLOW_OUT)/final/$(DESIGN).v: $(FLOW_OUT)/final/$(DESIGN).odb
+
+# hand-off views, one corner a session
+$(FLOW_OUT)/stamps/views: $(FLOW_OUT)/final/$(DESIGN).odb FORCE
+	$(call stamp,views,flow/views.tcl $(OPEN_TCL) $(CONSTRAINTS) $<,$(BACKEND_SETTINGS))
+$(FLOW_OUT)/views/$(DESIGN)_%.lib: $(FLOW_OUT)/stamps/views
+	$(call run,views_$*,CORNER=$* $(BACKEND_RUN) flow/views.tcl)
+
+# timing of a stage at one corner, one corner a session (timing-cts-SS, timing-routed-FF, ...)
+timing-cts-%: $(FLOW_OUT)/cts/$(DESIGN).odb
+	$(call run,timing_cts_$*,CORNER=$* STAGE=cts $(BACKEND_RUN) flow/timing_report.tcl)
+timing-routed-%: $(FLOW_OUT)/routed/$(DESIGN).odb
+	$(call run,timing_routed_$*,CORNER=$* STAGE=routed $(BACKEND_RUN) flow/timing_report.tcl)
+timing-final-%: $(FLOW_OUT)/final/$(DESIGN).odb
+	$(call run,timing_final_$*,CORNER=$* STAGE=final $(BACKEND_RUN) flow/timing_report.tcl)
+
+# own checks: each exits non-zero on a miss or when it cannot run
+lane-report: $(foreach corner,$(SIGNOFF_CORNERS),lane-report-$(corner))
+lane-report-%: $(FLOW_OUT)/final/$(DESIGN).odb
+	$(call run,lane_window_$*,CORNER=$* STAGE=final $(BACKEND_RUN) scripts/lane_window.tcl)
+
+clock-report: $(foreach corner,$(SIGNOFF_CORNERS),clock-report-$(corner))
+clock-report-%: $(FLOW_OUT)/final/$(DESIGN).odb
+	$(call run,clock_report_$*,CORNER=$* STAGE=final $(BACKEND_RUN) scripts/clock_report.tcl)
+
+slvt-report: $(FLOW_OUT)/final/$(DESIGN).odb
+	$(call run,slvt_share,STAGE=final $(BACKEND_RUN) scripts/slvt_share.tcl)
+
+scan-sim: $(FLOW_OUT)/$(SCAN_SIM_STAGE)/$(DESIGN).odb
+	$(call run,scan_sim,tests/scan/run_scan_shift.sh $(FLOW_OUT)/$(SCAN_SIM_STAGE)/$(DESIGN).v \
+	  $(FLOW_OUT)/reports/scan_chain_order.txt $(FLOW_OUT)/scan_sim)
+
+own-checks: lane-report clock-report slvt-report scan-sim
