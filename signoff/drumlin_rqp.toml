@@ -2,10 +2,13 @@ include = "signoff/drumlin_rqp.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/drumlin_rqp.v"
-odb = "build/flow/final/drumlin_rqp.odb"
-gds = "build/flow/final/drumlin_rqp.gds"
+synth = "$flow/synth/drumlin_rqp.v"
+odb = "$flow/final/drumlin_rqp.odb"
+gds = "$flow/final/drumlin_rqp.gds"
 
 [[mode]]
 name = "func"
