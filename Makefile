@@ -19,3 +19,8 @@ include flow/backend.mk
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/*
+
+# the whole sign-off: every stage to GDS, the hand-off views, the command and the project's own checks
+.PHONY: signoff
+signoff: final views own-checks
+	signoff run signoff/drumlin_rqp.toml -D flow=$(patsubst $(ROOT)/%,%,$(FLOW_OUT)) --out $(BUILD)/signoff/drumlin_rqp

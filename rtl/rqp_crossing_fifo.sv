@@ -45,7 +45,7 @@ module rqp_crossing_fifo (
     end
   endfunction
 
-  core_state_t core_state;
+  (* fsm_encoding = "none" *) core_state_t core_state;
   logic        flush_request;
   logic        drop_report;
   logic [2:0]  settle_count;
@@ -63,7 +63,7 @@ module rqp_crossing_fifo (
   logic [5:0]  beat_address;
   logic [5:0]  header_address;
 
-  tx_state_t   tx_state;
+  (* fsm_encoding = "none" *) tx_state_t   tx_state;
   logic        tx_ack;
   logic        tx_restart;
   logic [1:0]  tx_count;
