@@ -11,3 +11,4 @@ r08_chain_order,uncommitted,global_route,9.4,0.0,9.2,0,,16010,
 r09_notch_pin_access,uncommitted,routed,3.4,0.0,5.7,0,0,16010,
 r12_passing_reads,d454299,bench,,,,,,,
 r11_route_and_repair,uncommitted,final,3.4,0.0,5.7,0,0,16010,67445
+r13_first_signoff,d454299,final,16.1,0.0,3.7,0,0,8578,60610
