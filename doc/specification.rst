@@ -111,7 +111,9 @@ pointer is reset by its own domain's reset. The flush zeroes both.
      - acknowledged once the acknowledge is high and the request is seen high, or release (pointers zeroed) when the
        request is seen low
 
-A core reset puts the core side into request, except in clear, where it stays and zeroes the write pointer again.
+A core reset puts the core side into request, except in clear, where it stays and zeroes the write pointer again. The
+state registers of both machines are kept out of synthesis's state-machine recoding (``fsm_encoding`` none). Recoded
+to one-hot, a power-on state that is no one-hot code never finished the flush, and the RTL cannot show that case.
 The core side uses the read pointer only in run and settle, and the transmit side uses the write pointer only in
 run, so neither side ever sees the other's pointer jump. Each pointer is zeroed at least three cycles of its own
 clock before the handshake edge that lets the other side use it again, which holds while every crossing path is
