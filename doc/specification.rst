@@ -356,12 +356,20 @@ can pass writes.
    * - after the first fixes
      - 12
      - 51,361
-   * - chosen
+   * - first choice (run r10)
      - 9
-     - see the runs table
+     - 48,520
+   * - after the review fixes and the flush state machines' encoding (run r14)
+     - 9
+     - 49,729
+   * - chosen (run r14)
+     - 8
+     - 48,025
 
-Each window entry costs about 1,060 cells over the four channels, so a depth of 9 comes nearest 48,000. The
-workload run gives the same ``tx_cycles_per_flit`` (4.000) at 16, 12 and 9.
+Each window entry costs about 1,060 cells over the four channels (1,704 from 9 to 8, where the entry index narrows
+from four bits to three). A depth of 9 came nearest 48,000 at first; the fixes that followed added about 1,200 cells,
+and a depth of 8 now comes nearest. The workload run gives the same ``tx_cycles_per_flit`` (4.000) at 16, 12, 9
+and 8.
 
 Clock trees and forwarded clocks
 --------------------------------

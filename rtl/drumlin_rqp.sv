@@ -1,7 +1,7 @@
 module drumlin_rqp
   import rqp_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 9
+  parameter int WINDOW_DEPTH = 8
 ) (
   input  logic         clk_core,
   input  logic         clk_tx,
@@ -90,6 +90,11 @@ module drumlin_rqp
   logic [7:0]          config_index;
   logic [63:0]         config_value;
   logic [7:0]          config_tag;
+  logic [3:0]          channel_config_valid;
+  logic [3:0]          channel_config_write;
+  logic [3:0][7:0]     channel_config_index;
+  logic [3:0][63:0]    channel_config_value;
+  logic [3:0][7:0]     channel_config_tag;
 
   // write buffers
   logic [3:0][7:0]     complete_number;
@@ -223,557 +228,151 @@ module drumlin_rqp
     end
   end
 
-  // channel 0
-  rqp_ingress #(
-    .CONFIG_PORT (1'b1)
-  ) u_ingress0 (
-    .clock             (clk_core),
-    .reset             (core_reset),
-    .req_valid         (request_valid[0]),
-    .req_cmd           (request_command[0]),
-    .req_data          (request_data[0]),
-    .req_mask          (request_mask[0]),
-    .req_last          (request_last[0]),
-    .req_ready         (request_ready[0]),
-    .write_release     (grant_last[0]),
-    .read_release      (read_release[0]),
-    .write_threshold   (write_threshold),
-    .read_valid        (read_valid[0]),
-    .read_command      (read_command[0]),
-    .write_valid       (write_valid[0]),
-    .write_first       (write_first[0]),
-    .write_beat        (write_beat[0]),
-    .write_number      (write_number[0]),
-    .write_command     (write_command[0]),
-    .write_data        (write_data[0]),
-    .write_mask        (write_mask[0]),
-    .config_valid      (config_valid),
-    .config_write      (config_write),
-    .config_index      (config_index),
-    .config_value      (config_value),
-    .config_tag        (config_tag),
-    .threshold_reached (threshold_reached[0]),
-    .threshold_passed  (threshold_passed[0]),
-    .framing_errors    (framing_errors[0])
-  );
+  // the four channels; only channel 0 takes configuration packets
+  for (genvar c = 0; c < 4; c++) begin : g_channel
+    rqp_ingress #(
+      .CONFIG_PORT (c == 0)
+    ) u_ingress (
+      .clock             (clk_core),
+      .reset             (core_reset),
+      .req_valid         (request_valid[c]),
+      .req_cmd           (request_command[c]),
+      .req_data          (request_data[c]),
+      .req_mask          (request_mask[c]),
+      .req_last          (request_last[c]),
+      .req_ready         (request_ready[c]),
+      .write_release     (grant_last[c]),
+      .read_release      (read_release[c]),
+      .write_threshold   (write_threshold),
+      .read_valid        (read_valid[c]),
+      .read_command      (read_command[c]),
+      .write_valid       (write_valid[c]),
+      .write_first       (write_first[c]),
+      .write_beat        (write_beat[c]),
+      .write_number      (write_number[c]),
+      .write_command     (write_command[c]),
+      .write_data        (write_data[c]),
+      .write_mask        (write_mask[c]),
+      .config_valid      (channel_config_valid[c]),
+      .config_write      (channel_config_write[c]),
+      .config_index      (channel_config_index[c]),
+      .config_value      (channel_config_value[c]),
+      .config_tag        (channel_config_tag[c]),
+      .threshold_reached (threshold_reached[c]),
+      .threshold_passed  (threshold_passed[c]),
+      .framing_errors    (framing_errors[c])
+    );
 
-  rqp_write_buffer u_write_buffer0 (
-    .clock             (clk_core),
-    .reset             (core_reset),
-    .write_valid       (write_valid[0]),
-    .write_beat        (write_beat[0]),
-    .write_number      (write_number[0]),
-    .write_command     (write_command[0]),
-    .write_data        (write_data[0]),
-    .write_mask        (write_mask[0]),
-    .complete_number   (complete_number[0]),
-    .data_read         (data_read[0]),
-    .data_address      (data_address[0]),
-    .data_word         (data_word[0]),
-    .mask_read         (mask_read[0]),
-    .mask_burst        (mask_burst[0]),
-    .command_request   (refill_request[0]),
-    .command_burst     (refill_burst[0]),
-    .command_granted   (refill_granted[0]),
-    .command_mask_word (command_mask_word[0])
-  );
+    rqp_write_buffer u_write_buffer (
+      .clock             (clk_core),
+      .reset             (core_reset),
+      .write_valid       (write_valid[c]),
+      .write_beat        (write_beat[c]),
+      .write_number      (write_number[c]),
+      .write_command     (write_command[c]),
+      .write_data        (write_data[c]),
+      .write_mask        (write_mask[c]),
+      .complete_number   (complete_number[c]),
+      .data_read         (data_read[c]),
+      .data_address      (data_address[c]),
+      .data_word         (data_word[c]),
+      .mask_read         (mask_read[c]),
+      .mask_burst        (mask_burst[c]),
+      .command_request   (refill_request[c]),
+      .command_burst     (refill_burst[c]),
+      .command_granted   (refill_granted[c]),
+      .command_mask_word (command_mask_word[c])
+    );
 
-  rqp_read_queue u_read_queue0 (
-    .clock          (clk_core),
-    .reset          (core_reset),
-    .link_flush     (link_flush),
-    .read_valid     (read_valid[0]),
-    .read_command   (read_command[0]),
-    .read_release   (read_release[0]),
-    .prefetch_space (read_space[0]),
-    .enter_valid    (read_enter_valid[0]),
-    .enter_bypass   (read_enter_bypass[0]),
-    .enter_command  (read_enter_command[0]),
-    .waiting        (read_waiting[0])
-  );
+    rqp_read_queue u_read_queue (
+      .clock          (clk_core),
+      .reset          (core_reset),
+      .link_flush     (link_flush),
+      .read_valid     (read_valid[c]),
+      .read_command   (read_command[c]),
+      .read_release   (read_release[c]),
+      .prefetch_space (read_space[c]),
+      .enter_valid    (read_enter_valid[c]),
+      .enter_bypass   (read_enter_bypass[c]),
+      .enter_command  (read_enter_command[c]),
+      .waiting        (read_waiting[c])
+    );
 
-  rqp_write_window #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
-  ) u_write_window0 (
-    .clock          (clk_core),
-    .reset          (core_reset),
-    .first_valid    (write_first[0]),
-    .first_command  (write_command[0]),
-    .refill_request (refill_request[0]),
-    .refill_burst   (refill_burst[0]),
-    .refill_granted (refill_granted[0]),
-    .command_word   (command_mask_word[0]),
-    .write_release  (grant_last[0]),
-    .probe_command  (read_enter_command[0]),
-    .probe_bypass   (read_enter_bypass[0]),
-    .probe_match    (probe_match[0]),
-    .bypass_clear   (window_bypass_clear[0]),
-    .enter_valid    (window_enter_valid[0]),
-    .enter_index    (window_enter_index[0]),
-    .enter_number   (window_enter_number[0]),
-    .enter_address  (window_enter_address[0]),
-    .head_index     (window_head_index[0]),
-    .head_number    (window_head_number[0]),
-    .tail_number    (window_tail_number[0]),
-    .lookup_index   (lookup_index[0]),
-    .lookup_entry   (lookup_entry[0])
-  );
+    rqp_write_window #(
+      .WINDOW_DEPTH (WINDOW_DEPTH)
+    ) u_write_window (
+      .clock          (clk_core),
+      .reset          (core_reset),
+      .first_valid    (write_first[c]),
+      .first_command  (write_command[c]),
+      .refill_request (refill_request[c]),
+      .refill_burst   (refill_burst[c]),
+      .refill_granted (refill_granted[c]),
+      .command_word   (command_mask_word[c]),
+      .write_release  (grant_last[c]),
+      .probe_command  (read_enter_command[c]),
+      .probe_bypass   (read_enter_bypass[c]),
+      .probe_match    (probe_match[c]),
+      .bypass_clear   (window_bypass_clear[c]),
+      .enter_valid    (window_enter_valid[c]),
+      .enter_index    (window_enter_index[c]),
+      .enter_number   (window_enter_number[c]),
+      .enter_address  (window_enter_address[c]),
+      .head_index     (window_head_index[c]),
+      .head_number    (window_head_number[c]),
+      .tail_number    (window_tail_number[c]),
+      .lookup_index   (lookup_index[c]),
+      .lookup_entry   (lookup_entry[c])
+    );
 
-  rqp_slot_stream #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
-  ) u_slot_stream0 (
-    .clock                (clk_core),
-    .reset                (core_reset),
-    .link_flush           (link_flush),
-    .read_enter_valid     (read_enter_valid[0]),
-    .read_enter_bypass    (read_enter_bypass[0]),
-    .read_enter_command   (read_enter_command[0]),
-    .read_waiting         (read_waiting[0]),
-    .read_space           (read_space[0]),
-    .probe_match          (probe_match[0]),
-    .window_enter_valid   (window_enter_valid[0]),
-    .window_enter_index   (window_enter_index[0]),
-    .window_enter_number  (window_enter_number[0]),
-    .window_enter_address (window_enter_address[0]),
-    .window_leave         (grant_last[0]),
-    .window_head_index    (window_head_index[0]),
-    .window_head_number   (window_head_number[0]),
-    .window_tail_number   (window_tail_number[0]),
-    .window_bypass_clear  (window_bypass_clear[0]),
-    .lookup_index         (lookup_index[0]),
-    .lookup_entry         (lookup_entry[0]),
-    .complete_number      (complete_number[0]),
-    .data_read            (data_read[0]),
-    .data_address         (data_address[0]),
-    .data_word            (data_word[0]),
-    .mask_read            (mask_read[0]),
-    .mask_burst           (mask_burst[0]),
-    .mask_word            (command_mask_word[0]),
-    .read_ready           (read_ready[0]),
-    .pair_ready           (pair_ready[0]),
-    .read_unjudged        (read_unjudged[0]),
-    .write_ready          (write_ready[0]),
-    .write_is_command     (write_is_command[0]),
-    .write_is_last        (write_is_last[0]),
-    .take_read            (take_read[0]),
-    .take_pair            (take_pair[0]),
-    .take_write           (take_write[0]),
-    .slot_data            (slot_data[0])
-  );
+    rqp_slot_stream #(
+      .WINDOW_DEPTH (WINDOW_DEPTH)
+    ) u_slot_stream (
+      .clock                (clk_core),
+      .reset                (core_reset),
+      .link_flush           (link_flush),
+      .read_enter_valid     (read_enter_valid[c]),
+      .read_enter_bypass    (read_enter_bypass[c]),
+      .read_enter_command   (read_enter_command[c]),
+      .read_waiting         (read_waiting[c]),
+      .read_space           (read_space[c]),
+      .probe_match          (probe_match[c]),
+      .window_enter_valid   (window_enter_valid[c]),
+      .window_enter_index   (window_enter_index[c]),
+      .window_enter_number  (window_enter_number[c]),
+      .window_enter_address (window_enter_address[c]),
+      .window_leave         (grant_last[c]),
+      .window_head_index    (window_head_index[c]),
+      .window_head_number   (window_head_number[c]),
+      .window_tail_number   (window_tail_number[c]),
+      .window_bypass_clear  (window_bypass_clear[c]),
+      .lookup_index         (lookup_index[c]),
+      .lookup_entry         (lookup_entry[c]),
+      .complete_number      (complete_number[c]),
+      .data_read            (data_read[c]),
+      .data_address         (data_address[c]),
+      .data_word            (data_word[c]),
+      .mask_read            (mask_read[c]),
+      .mask_burst           (mask_burst[c]),
+      .mask_word            (command_mask_word[c]),
+      .read_ready           (read_ready[c]),
+      .pair_ready           (pair_ready[c]),
+      .read_unjudged        (read_unjudged[c]),
+      .write_ready          (write_ready[c]),
+      .write_is_command     (write_is_command[c]),
+      .write_is_last        (write_is_last[c]),
+      .take_read            (take_read[c]),
+      .take_pair            (take_pair[c]),
+      .take_write           (take_write[c]),
+      .slot_data            (slot_data[c])
+    );
+  end
 
-  // channel 1
-  rqp_ingress #(
-    .CONFIG_PORT (1'b0)
-  ) u_ingress1 (
-    .clock             (clk_core),
-    .reset             (core_reset),
-    .req_valid         (request_valid[1]),
-    .req_cmd           (request_command[1]),
-    .req_data          (request_data[1]),
-    .req_mask          (request_mask[1]),
-    .req_last          (request_last[1]),
-    .req_ready         (request_ready[1]),
-    .write_release     (grant_last[1]),
-    .read_release      (read_release[1]),
-    .write_threshold   (write_threshold),
-    .read_valid        (read_valid[1]),
-    .read_command      (read_command[1]),
-    .write_valid       (write_valid[1]),
-    .write_first       (write_first[1]),
-    .write_beat        (write_beat[1]),
-    .write_number      (write_number[1]),
-    .write_command     (write_command[1]),
-    .write_data        (write_data[1]),
-    .write_mask        (write_mask[1]),
-    .config_valid      (),
-    .config_write      (),
-    .config_index      (),
-    .config_value      (),
-    .config_tag        (),
-    .threshold_reached (threshold_reached[1]),
-    .threshold_passed  (threshold_passed[1]),
-    .framing_errors    (framing_errors[1])
-  );
-
-  rqp_write_buffer u_write_buffer1 (
-    .clock             (clk_core),
-    .reset             (core_reset),
-    .write_valid       (write_valid[1]),
-    .write_beat        (write_beat[1]),
-    .write_number      (write_number[1]),
-    .write_command     (write_command[1]),
-    .write_data        (write_data[1]),
-    .write_mask        (write_mask[1]),
-    .complete_number   (complete_number[1]),
-    .data_read         (data_read[1]),
-    .data_address      (data_address[1]),
-    .data_word         (data_word[1]),
-    .mask_read         (mask_read[1]),
-    .mask_burst        (mask_burst[1]),
-    .command_request   (refill_request[1]),
-    .command_burst     (refill_burst[1]),
-    .command_granted   (refill_granted[1]),
-    .command_mask_word (command_mask_word[1])
-  );
-
-  rqp_read_queue u_read_queue1 (
-    .clock          (clk_core),
-    .reset          (core_reset),
-    .link_flush     (link_flush),
-    .read_valid     (read_valid[1]),
-    .read_command   (read_command[1]),
-    .read_release   (read_release[1]),
-    .prefetch_space (read_space[1]),
-    .enter_valid    (read_enter_valid[1]),
-    .enter_bypass   (read_enter_bypass[1]),
-    .enter_command  (read_enter_command[1]),
-    .waiting        (read_waiting[1])
-  );
-
-  rqp_write_window #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
-  ) u_write_window1 (
-    .clock          (clk_core),
-    .reset          (core_reset),
-    .first_valid    (write_first[1]),
-    .first_command  (write_command[1]),
-    .refill_request (refill_request[1]),
-    .refill_burst   (refill_burst[1]),
-    .refill_granted (refill_granted[1]),
-    .command_word   (command_mask_word[1]),
-    .write_release  (grant_last[1]),
-    .probe_command  (read_enter_command[1]),
-    .probe_bypass   (read_enter_bypass[1]),
-    .probe_match    (probe_match[1]),
-    .bypass_clear   (window_bypass_clear[1]),
-    .enter_valid    (window_enter_valid[1]),
-    .enter_index    (window_enter_index[1]),
-    .enter_number   (window_enter_number[1]),
-    .enter_address  (window_enter_address[1]),
-    .head_index     (window_head_index[1]),
-    .head_number    (window_head_number[1]),
-    .tail_number    (window_tail_number[1]),
-    .lookup_index   (lookup_index[1]),
-    .lookup_entry   (lookup_entry[1])
-  );
-
-  rqp_slot_stream #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
-  ) u_slot_stream1 (
-    .clock                (clk_core),
-    .reset                (core_reset),
-    .link_flush           (link_flush),
-    .read_enter_valid     (read_enter_valid[1]),
-    .read_enter_bypass    (read_enter_bypass[1]),
-    .read_enter_command   (read_enter_command[1]),
-    .read_waiting         (read_waiting[1]),
-    .read_space           (read_space[1]),
-    .probe_match          (probe_match[1]),
-    .window_enter_valid   (window_enter_valid[1]),
-    .window_enter_index   (window_enter_index[1]),
-    .window_enter_number  (window_enter_number[1]),
-    .window_enter_address (window_enter_address[1]),
-    .window_leave         (grant_last[1]),
-    .window_head_index    (window_head_index[1]),
-    .window_head_number   (window_head_number[1]),
-    .window_tail_number   (window_tail_number[1]),
-    .window_bypass_clear  (window_bypass_clear[1]),
-    .lookup_index         (lookup_index[1]),
-    .lookup_entry         (lookup_entry[1]),
-    .complete_number      (complete_number[1]),
-    .data_read            (data_read[1]),
-    .data_address         (data_address[1]),
-    .data_word            (data_word[1]),
-    .mask_read            (mask_read[1]),
-    .mask_burst           (mask_burst[1]),
-    .mask_word            (command_mask_word[1]),
-    .read_ready           (read_ready[1]),
-    .pair_ready           (pair_ready[1]),
-    .read_unjudged        (read_unjudged[1]),
-    .write_ready          (write_ready[1]),
-    .write_is_command     (write_is_command[1]),
-    .write_is_last        (write_is_last[1]),
-    .take_read            (take_read[1]),
-    .take_pair            (take_pair[1]),
-    .take_write           (take_write[1]),
-    .slot_data            (slot_data[1])
-  );
-
-  // channel 2
-  rqp_ingress #(
-    .CONFIG_PORT (1'b0)
-  ) u_ingress2 (
-    .clock             (clk_core),
-    .reset             (core_reset),
-    .req_valid         (request_valid[2]),
-    .req_cmd           (request_command[2]),
-    .req_data          (request_data[2]),
-    .req_mask          (request_mask[2]),
-    .req_last          (request_last[2]),
-    .req_ready         (request_ready[2]),
-    .write_release     (grant_last[2]),
-    .read_release      (read_release[2]),
-    .write_threshold   (write_threshold),
-    .read_valid        (read_valid[2]),
-    .read_command      (read_command[2]),
-    .write_valid       (write_valid[2]),
-    .write_first       (write_first[2]),
-    .write_beat        (write_beat[2]),
-    .write_number      (write_number[2]),
-    .write_command     (write_command[2]),
-    .write_data        (write_data[2]),
-    .write_mask        (write_mask[2]),
-    .config_valid      (),
-    .config_write      (),
-    .config_index      (),
-    .config_value      (),
-    .config_tag        (),
-    .threshold_reached (threshold_reached[2]),
-    .threshold_passed  (threshold_passed[2]),
-    .framing_errors    (framing_errors[2])
-  );
-
-  rqp_write_buffer u_write_buffer2 (
-    .clock             (clk_core),
-    .reset             (core_reset),
-    .write_valid       (write_valid[2]),
-    .write_beat        (write_beat[2]),
-    .write_number      (write_number[2]),
-    .write_command     (write_command[2]),
-    .write_data        (write_data[2]),
-    .write_mask        (write_mask[2]),
-    .complete_number   (complete_number[2]),
-    .data_read         (data_read[2]),
-    .data_address      (data_address[2]),
-    .data_word         (data_word[2]),
-    .mask_read         (mask_read[2]),
-    .mask_burst        (mask_burst[2]),
-    .command_request   (refill_request[2]),
-    .command_burst     (refill_burst[2]),
-    .command_granted   (refill_granted[2]),
-    .command_mask_word (command_mask_word[2])
-  );
-
-  rqp_read_queue u_read_queue2 (
-    .clock          (clk_core),
-    .reset          (core_reset),
-    .link_flush     (link_flush),
-    .read_valid     (read_valid[2]),
-    .read_command   (read_command[2]),
-    .read_release   (read_release[2]),
-    .prefetch_space (read_space[2]),
-    .enter_valid    (read_enter_valid[2]),
-    .enter_bypass   (read_enter_bypass[2]),
-    .enter_command  (read_enter_command[2]),
-    .waiting        (read_waiting[2])
-  );
-
-  rqp_write_window #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
-  ) u_write_window2 (
-    .clock          (clk_core),
-    .reset          (core_reset),
-    .first_valid    (write_first[2]),
-    .first_command  (write_command[2]),
-    .refill_request (refill_request[2]),
-    .refill_burst   (refill_burst[2]),
-    .refill_granted (refill_granted[2]),
-    .command_word   (command_mask_word[2]),
-    .write_release  (grant_last[2]),
-    .probe_command  (read_enter_command[2]),
-    .probe_bypass   (read_enter_bypass[2]),
-    .probe_match    (probe_match[2]),
-    .bypass_clear   (window_bypass_clear[2]),
-    .enter_valid    (window_enter_valid[2]),
-    .enter_index    (window_enter_index[2]),
-    .enter_number   (window_enter_number[2]),
-    .enter_address  (window_enter_address[2]),
-    .head_index     (window_head_index[2]),
-    .head_number    (window_head_number[2]),
-    .tail_number    (window_tail_number[2]),
-    .lookup_index   (lookup_index[2]),
-    .lookup_entry   (lookup_entry[2])
-  );
-
-  rqp_slot_stream #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
-  ) u_slot_stream2 (
-    .clock                (clk_core),
-    .reset                (core_reset),
-    .link_flush           (link_flush),
-    .read_enter_valid     (read_enter_valid[2]),
-    .read_enter_bypass    (read_enter_bypass[2]),
-    .read_enter_command   (read_enter_command[2]),
-    .read_waiting         (read_waiting[2]),
-    .read_space           (read_space[2]),
-    .probe_match          (probe_match[2]),
-    .window_enter_valid   (window_enter_valid[2]),
-    .window_enter_index   (window_enter_index[2]),
-    .window_enter_number  (window_enter_number[2]),
-    .window_enter_address (window_enter_address[2]),
-    .window_leave         (grant_last[2]),
-    .window_head_index    (window_head_index[2]),
-    .window_head_number   (window_head_number[2]),
-    .window_tail_number   (window_tail_number[2]),
-    .window_bypass_clear  (window_bypass_clear[2]),
-    .lookup_index         (lookup_index[2]),
-    .lookup_entry         (lookup_entry[2]),
-    .complete_number      (complete_number[2]),
-    .data_read            (data_read[2]),
-    .data_address         (data_address[2]),
-    .data_word            (data_word[2]),
-    .mask_read            (mask_read[2]),
-    .mask_burst           (mask_burst[2]),
-    .mask_word            (command_mask_word[2]),
-    .read_ready           (read_ready[2]),
-    .pair_ready           (pair_ready[2]),
-    .read_unjudged        (read_unjudged[2]),
-    .write_ready          (write_ready[2]),
-    .write_is_command     (write_is_command[2]),
-    .write_is_last        (write_is_last[2]),
-    .take_read            (take_read[2]),
-    .take_pair            (take_pair[2]),
-    .take_write           (take_write[2]),
-    .slot_data            (slot_data[2])
-  );
-
-  // channel 3
-  rqp_ingress #(
-    .CONFIG_PORT (1'b0)
-  ) u_ingress3 (
-    .clock             (clk_core),
-    .reset             (core_reset),
-    .req_valid         (request_valid[3]),
-    .req_cmd           (request_command[3]),
-    .req_data          (request_data[3]),
-    .req_mask          (request_mask[3]),
-    .req_last          (request_last[3]),
-    .req_ready         (request_ready[3]),
-    .write_release     (grant_last[3]),
-    .read_release      (read_release[3]),
-    .write_threshold   (write_threshold),
-    .read_valid        (read_valid[3]),
-    .read_command      (read_command[3]),
-    .write_valid       (write_valid[3]),
-    .write_first       (write_first[3]),
-    .write_beat        (write_beat[3]),
-    .write_number      (write_number[3]),
-    .write_command     (write_command[3]),
-    .write_data        (write_data[3]),
-    .write_mask        (write_mask[3]),
-    .config_valid      (),
-    .config_write      (),
-    .config_index      (),
-    .config_value      (),
-    .config_tag        (),
-    .threshold_reached (threshold_reached[3]),
-    .threshold_passed  (threshold_passed[3]),
-    .framing_errors    (framing_errors[3])
-  );
-
-  rqp_write_buffer u_write_buffer3 (
-    .clock             (clk_core),
-    .reset             (core_reset),
-    .write_valid       (write_valid[3]),
-    .write_beat        (write_beat[3]),
-    .write_number      (write_number[3]),
-    .write_command     (write_command[3]),
-    .write_data        (write_data[3]),
-    .write_mask        (write_mask[3]),
-    .complete_number   (complete_number[3]),
-    .data_read         (data_read[3]),
-    .data_address      (data_address[3]),
-    .data_word         (data_word[3]),
-    .mask_read         (mask_read[3]),
-    .mask_burst        (mask_burst[3]),
-    .command_request   (refill_request[3]),
-    .command_burst     (refill_burst[3]),
-    .command_granted   (refill_granted[3]),
-    .command_mask_word (command_mask_word[3])
-  );
-
-  rqp_read_queue u_read_queue3 (
-    .clock          (clk_core),
-    .reset          (core_reset),
-    .link_flush     (link_flush),
-    .read_valid     (read_valid[3]),
-    .read_command   (read_command[3]),
-    .read_release   (read_release[3]),
-    .prefetch_space (read_space[3]),
-    .enter_valid    (read_enter_valid[3]),
-    .enter_bypass   (read_enter_bypass[3]),
-    .enter_command  (read_enter_command[3]),
-    .waiting        (read_waiting[3])
-  );
-
-  rqp_write_window #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
-  ) u_write_window3 (
-    .clock          (clk_core),
-    .reset          (core_reset),
-    .first_valid    (write_first[3]),
-    .first_command  (write_command[3]),
-    .refill_request (refill_request[3]),
-    .refill_burst   (refill_burst[3]),
-    .refill_granted (refill_granted[3]),
-    .command_word   (command_mask_word[3]),
-    .write_release  (grant_last[3]),
-    .probe_command  (read_enter_command[3]),
-    .probe_bypass   (read_enter_bypass[3]),
-    .probe_match    (probe_match[3]),
-    .bypass_clear   (window_bypass_clear[3]),
-    .enter_valid    (window_enter_valid[3]),
-    .enter_index    (window_enter_index[3]),
-    .enter_number   (window_enter_number[3]),
-    .enter_address  (window_enter_address[3]),
-    .head_index     (window_head_index[3]),
-    .head_number    (window_head_number[3]),
-    .tail_number    (window_tail_number[3]),
-    .lookup_index   (lookup_index[3]),
-    .lookup_entry   (lookup_entry[3])
-  );
-
-  rqp_slot_stream #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
-  ) u_slot_stream3 (
-    .clock                (clk_core),
-    .reset                (core_reset),
-    .link_flush           (link_flush),
-    .read_enter_valid     (read_enter_valid[3]),
-    .read_enter_bypass    (read_enter_bypass[3]),
-    .read_enter_command   (read_enter_command[3]),
-    .read_waiting         (read_waiting[3]),
-    .read_space           (read_space[3]),
-    .probe_match          (probe_match[3]),
-    .window_enter_valid   (window_enter_valid[3]),
-    .window_enter_index   (window_enter_index[3]),
-    .window_enter_number  (window_enter_number[3]),
-    .window_enter_address (window_enter_address[3]),
-    .window_leave         (grant_last[3]),
-    .window_head_index    (window_head_index[3]),
-    .window_head_number   (window_head_number[3]),
-    .window_tail_number   (window_tail_number[3]),
-    .window_bypass_clear  (window_bypass_clear[3]),
-    .lookup_index         (lookup_index[3]),
-    .lookup_entry         (lookup_entry[3]),
-    .complete_number      (complete_number[3]),
-    .data_read            (data_read[3]),
-    .data_address         (data_address[3]),
-    .data_word            (data_word[3]),
-    .mask_read            (mask_read[3]),
-    .mask_burst           (mask_burst[3]),
-    .mask_word            (command_mask_word[3]),
-    .read_ready           (read_ready[3]),
-    .pair_ready           (pair_ready[3]),
-    .read_unjudged        (read_unjudged[3]),
-    .write_ready          (write_ready[3]),
-    .write_is_command     (write_is_command[3]),
-    .write_is_last        (write_is_last[3]),
-    .take_read            (take_read[3]),
-    .take_pair            (take_pair[3]),
-    .take_write           (take_write[3]),
-    .slot_data            (slot_data[3])
-  );
+  assign config_valid = channel_config_valid[0];
+  assign config_write = channel_config_write[0];
+  assign config_index = channel_config_index[0];
+  assign config_value = channel_config_value[0];
+  assign config_tag   = channel_config_tag[0];
 
   // shared units
   rqp_credit_pool u_credit_pool (
