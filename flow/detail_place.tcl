@@ -8,13 +8,15 @@ foreach tie [list $tie_high $tie_low] {
 }
 estimate_parasitics -placement
 
-# electrical repair, then legal placement
+# a buffer at every port, then electrical repair and legal placement
+buffer_bare_ports
+global_connect
 repair_design
 detailed_placement
 estimate_parasitics -placement
 
 # placement-stage setup repair
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -max_utilization $max_utilization
 detailed_placement
 check_placement -verbose
 global_connect

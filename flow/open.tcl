@@ -42,3 +42,49 @@ proc report_to {name args} {
   exec rm -f $file
   foreach command $args { tee -append -file $file $command }
 }
+
+# Every port but the two clock inputs meets a single buffer or inverter (or the tie cell of a constant output). Where a port's net reaches logic directly,
+# or several cells, a buffer beside its pin takes over the other cells: the port keeps its net, and the cells move
+# to a new one. The caller legalises the new buffers and connects their supplies.
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::port_buffer]
+  set inset [expr {int(1.0 * $dbu)}]
+  set added {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in {clk_core clk_tx}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} continue
+    if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1} {
+      if {[regexp {^(BUF|HB|INV)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    }
+    set index [llength $added]
+    while {[$block findInst port_buffer_$index] ne "NULL" || [$block findNet port_net_$index] ne "NULL"} { incr index }
+    set buffer [odb::dbInst_create $block $master port_buffer_$index]
+    set inner [odb::dbNet_create $block port_net_$index]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    }
+    set box [$bterm getBBox]
+    set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, ([$box yMin] + [$box yMax]) / 2))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend added $name
+  }
+  puts "port buffers: [llength $added] added[expr {[llength $added] ? ": [lrange $added 0 19]" : ""}]"
+  return [llength $added]
+}

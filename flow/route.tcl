@@ -53,6 +53,7 @@ global_route -start_incremental
 repair_design -slew_margin 25
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -max_utilization $max_utilization -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_utilization $max_utilization
+buffer_bare_ports
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $out/reports/congestion_route_repair.rpt

@@ -247,7 +247,9 @@ read_corner $placement_corner
 source $platform_dir/setRC.tcl
 read_constraints flow
 
-# remaining slew and long chain hops
+# a buffer at each new scan port, then remaining slew and long chain hops
+buffer_bare_ports
+global_connect
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -37,6 +37,7 @@ set synth_load_ff 3.9
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set synth_buffer {BUFx2_ASAP7_75t_L A Y}
+set port_buffer BUFx2_ASAP7_75t_L
 
 # floorplan
 set floorplan_utilization 0.52
@@ -49,7 +50,11 @@ set row_height 0.27
 # macros
 set macro_grid {0.432 2.16}
 set macro_halo 1.08
-set channel_macros {u_write_buffer%d.u_data_low u_write_buffer%d.u_data_high u_write_buffer%d.u_command_mask u_read_queue%d.u_queue}
+# the database escapes the brackets of generate-block names
+set channel_macros {
+  {g_channel\[%d\].u_write_buffer.u_data_low} {g_channel\[%d\].u_write_buffer.u_data_high}
+  {g_channel\[%d\].u_write_buffer.u_command_mask} {g_channel\[%d\].u_read_queue.u_queue}
+}
 set fifo_macro u_crossing_fifo.u_beat%d
 set ingress_band 8.64
 set transmit_band 10.8
