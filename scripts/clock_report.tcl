@@ -1,25 +1,8 @@
-source [file join [file dirname [info script]] .. flow open.tcl]
+source [file join [file dirname [info script]] open_stage.tcl]
 
-# one corner a session, propagated clocks, extracted parasitics once routed
 set corner $::env(CORNER)
 set stage $::env(STAGE)
-set database $out/$stage/$design_name.odb
-if {![file exists $database]} {
-  puts "FAIL: $database is missing"
-  exit 1
-}
-read_db $database
-read_corner $corner
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-if {$stage in {routed final}} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-} else {
-  estimate_parasitics -placement
-}
-set ::clock_tree_built 1
-read_constraints func
+open_stage $stage $corner
 
 # the specification's limits, ps
 set skew_limit 80.0

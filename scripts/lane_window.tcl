@@ -1,26 +1,8 @@
-source [file join [file dirname [info script]] .. flow open.tcl]
+source [file join [file dirname [info script]] open_stage.tcl]
 
-# one corner a session: a forwarded clock's latency mixes corners when several are loaded
 set corner $::env(CORNER)
 set stage $::env(STAGE)
-set database $out/$stage/$design_name.odb
-if {![file exists $database]} {
-  puts "FAIL: $database is missing"
-  exit 1
-}
-read_db $database
-read_corner $corner
-source $platform_dir/setRC.tcl
-if {$stage in {routed final}} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set parasitics extracted
-} else {
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
-}
-set ::clock_tree_built 1
-read_constraints func
+open_stage $stage $corner
 
 # the specification's window, ps: 100 ps hold plus 10 ps uncertainty, and 1333 ps less 500 ps setup and 30 ps
 set lane_spread_limit 60.0

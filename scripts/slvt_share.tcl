@@ -1,12 +1,7 @@
-source [file join [file dirname [info script]] .. flow open.tcl]
+source [file join [file dirname [info script]] open_stage.tcl]
 
 set stage $::env(STAGE)
-set database $out/$stage/$design_name.odb
-if {![file exists $database]} {
-  puts "FAIL: $database is missing"
-  exit 1
-}
-read_db $database
+open_stage $stage
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

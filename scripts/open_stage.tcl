@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] .. flow open.tcl]
+
+# One corner a session: with several loaded, a forwarded clock's latency mixes them. Routed databases are
+# extracted, earlier ones estimated.
+proc open_stage {stage {corner ""}} {
+  set database $::out/$stage/$::design_name.odb
+  if {![file exists $database]} {
+    puts "FAIL: $database is missing"
+    exit 1
+  }
+  read_db $database
+  if {$corner eq ""} return
+
+  read_corner $corner
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  if {$stage in {routed final}} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    set ::parasitics extracted
+  } else {
+    estimate_parasitics -placement
+    set ::parasitics "placement estimate"
+  }
+  set ::clock_tree_built 1
+  read_constraints func
+}
