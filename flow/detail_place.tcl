@@ -2,15 +2,15 @@ source [file join [file dirname [info script]] open.tcl]
 
 load_checkpoint global $placement_corner
 
-# tie cells beside their loads
+# tie cells beside their loads, and a buffer at every port
 foreach tie [list $tie_high $tie_low] {
   repair_tie_fanout [lindex $tie 0]/[lindex $tie 1] -separation $tie_separation
 }
-estimate_parasitics -placement
-
-# a buffer at every port, then electrical repair and legal placement
 buffer_bare_ports
 global_connect
+
+# electrical repair, then legal placement
+estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
