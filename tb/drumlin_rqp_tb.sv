@@ -111,6 +111,33 @@ module drumlin_rqp_tb;
   always @(posedge clk_tx)
     tx_reset_edge <= !tx_sync2;
 
+  // edge arithmetic on both clocks
+  realtime core_origin = -1.0;
+  realtime tx_origin = -1.0;
+
+  always @(posedge clk_core)
+    if (core_origin < 0)
+      core_origin = $realtime;
+
+  always @(posedge clk_tx)
+    if (tx_origin < 0)
+      tx_origin = $realtime;
+
+  // first rising edge after a moment; an edge within a picosecond counts as the moment itself
+  function automatic realtime edge_after(realtime origin, realtime period, realtime moment);
+    real steps;
+    steps = $floor((moment - origin + 0.001) / period);
+    return origin + (steps + 1.0) * period;
+  endfunction
+
+  function automatic realtime tx_edge_after(realtime moment);
+    return edge_after(tx_origin, tx_period, moment);
+  endfunction
+
+  function automatic realtime core_edge_after(realtime moment);
+    return edge_after(core_origin, core_period, moment);
+  endfunction
+
   always @(negedge rst_core_n)
     if (started) begin
       if (trace)
@@ -118,9 +145,13 @@ module drumlin_rqp_tb;
       model.core_reset($realtime);
     end
 
-  always @(posedge rst_core_n)
+  realtime core_rise_time = 0;
+
+  always @(posedge rst_core_n) begin
+    core_rise_time = $realtime;
     if (trace)
       $display("%0.3f rst_core_n rises", $realtime);
+  end
 
   always @(rst_tx_n)
     if (trace)
@@ -256,6 +287,17 @@ module drumlin_rqp_tb;
     end
   end
 
+  // LINK words of a timed flush
+  bit link_watch = 0;
+  realtime link_word_edge[$];
+  bit link_word_busy[$];
+
+  always @(negedge clk_core)
+    if (link_watch && status_valid) begin
+      link_word_edge.push_back($realtime - core_half);
+      link_word_busy.push_back(status_data[0]);
+    end
+
   // forwarded clocks follow clk_tx
   always @(posedge clk_tx) begin
     #(tx_half / 2);
@@ -279,11 +321,12 @@ module drumlin_rqp_tb;
   int address_count = 0;
   bit [39:0] address_pool[8];
 
-  // a quarter of the addresses end in a register index, so that a request taken for a configuration packet shows
+  // A quarter of the addresses end in a register index, so that a request taken for a configuration packet shows.
+  // The top 16 bits are the count times an odd number, which keeps them unique and sets every bit often.
   function automatic bit [39:0] fresh_address();
     bit [39:0] address;
     address_count++;
-    address = {16'(address_count), 24'(random.next())};
+    address = {16'(address_count * 40503) ^ 16'h5a3c, 24'(random.next())};
     if (random.chance(25))
       address[7:0] = 8'(random.range(0, 5));
     return address;
@@ -536,6 +579,57 @@ module drumlin_rqp_tb;
     rst_core_n = 1;
   endtask
 
+  // Core edge at which the flush of an idle link ends after a core reset. Each level crosses in two edges of the
+  // receiving clock and is acted on at the third, around three idle cycles, six settle cycles and three release.
+  function automatic realtime idle_flush_end(realtime fall, realtime rise);
+    realtime acknowledge;
+    realtime settle;
+    realtime released;
+    acknowledge = tx_edge_after(core_edge_after(fall)) + 5 * tx_period;
+    settle = core_edge_after(acknowledge) + 2 * core_period;
+    if (settle < core_edge_after(rise) + 2 * core_period)
+      settle = core_edge_after(rise) + 2 * core_period;
+    released = tx_edge_after(settle + 6 * core_period) + 5 * tx_period;
+    return core_edge_after(released) + 2 * core_period;
+  endfunction
+
+  // LINK bit 0 is read every cycle through a core reset of the idle link. A read transferred at edge n sees the
+  // register between edges n+1 and n+2, where it also sees every configuration write transferred before it.
+  task automatic timed_flush(int cycles);
+    realtime flush_end;
+    realtime seen;
+    bit early_word;
+    bit late_word;
+    link_word_edge.delete();
+    link_word_busy.delete();
+    core_reset_pulse(cycles);
+    link_watch = 1;
+    for (int i = 0; i < 40; i++)
+      config_read(INDEX_LINK);
+    wait_status(600);
+    link_watch = 0;
+    flush_end = idle_flush_end(model.core_reset_time, core_rise_time);
+    early_word = 0;
+    late_word = 0;
+    foreach (link_word_edge[i]) begin
+      seen = link_word_edge[i] - core_period;
+      if (seen < flush_end - 0.01) begin
+        early_word = 1;
+        if (!link_word_busy[i])
+          model.fail($sformatf("LINK shows the flush over at %0.3f, but it ends at %0.3f (reset %0d cycles)", seen,
+                               flush_end, cycles));
+      end else begin
+        late_word = 1;
+        if (link_word_busy[i])
+          model.fail($sformatf("LINK shows the flush still on at %0.3f, but it ends at %0.3f (reset %0d cycles)", seen,
+                               flush_end, cycles));
+      end
+    end
+    if (!early_word || !late_word)
+      model.fail($sformatf("%0d LINK reads miss the end of the flush at %0.3f", link_word_edge.size(), flush_end));
+    wait_link();
+  endtask
+
   task automatic ready_recovers();
     wait_core(8);
     if (driver0.ready_low_cycles > 5 || driver1.ready_low_cycles > 5 || driver2.ready_low_cycles > 5 ||
@@ -591,11 +685,43 @@ module drumlin_rqp_tb;
              model.latency_count == 0 ? 0.0 : model.latency_sum / model.latency_count);
   endtask
 
+  // A lone request's flit commits a fixed number of core cycles after its ingress register is loaded. The
+  // write pointer then crosses in two clk_tx edges, the third starts the flit and reads its first beat, and the
+  // fourth loads the lane registers, so the first beat leaves on the fourth clk_tx edge after the commit.
+  task automatic check_lone_launch(string what, int c, realtime ingress, int commit_cycles, int flits_before);
+    realtime bound;
+    realtime launch;
+    if (model.flits != flits_before + 1) begin
+      model.fail($sformatf("lone %s on channel %0d took %0d flits", what, c, model.flits - flits_before));
+      return;
+    end
+    launch = model.flit_start[$];
+    bound = tx_edge_after(ingress + commit_cycles * core_period) + 3 * tx_period;
+    if (launch > bound + 0.01)
+      model.fail($sformatf("lone %s on channel %0d taken at %0.3f left at %0.3f, %0.1f clk_tx cycles after %0.3f",
+                           what, c, ingress, launch, (launch - bound) / tx_period, bound));
+  endtask
+
   task automatic run_idle_read();
+    channel_model ch;
+    int flits_before;
     for (int i = 0; i < 16; i++) begin
       wait_core(random.range(12, 30));
+      flits_before = model.flits;
       submit(i % CHANNELS, read_packet(fresh_address(), 1));
       wait_drained();
+      ch = model.current.channel[i % CHANNELS];
+      check_lone_launch("read", i % CHANNELS, ch.requests[ch.reads[$]].ingress_time, 5, flits_before);
+    end
+
+    // lone writes: last beat stored at edge 4, command slot offered at 6, slots granted 7 to 11, commit at 14
+    for (int i = 0; i < 8; i++) begin
+      wait_core(random.range(12, 30));
+      flits_before = model.flits;
+      submit(i % CHANNELS, write_packet(fresh_address()));
+      wait_drained();
+      ch = model.current.channel[i % CHANNELS];
+      check_lone_launch("write", i % CHANNELS, ch.requests[ch.writes[$]].ingress_time, 14, flits_before);
     end
     check_registers();
     $write("read latency samples:");
@@ -732,6 +858,7 @@ module drumlin_rqp_tb;
       set_limit(c, 16, 32, 64);
 
     mask_patterns();
+    refill_sweep();
 
     // a read to the address of the write just before it, at every distance, so that one meets the write's
     // last data slot in its cycle
@@ -764,6 +891,95 @@ module drumlin_rqp_tb;
     wait_drained();
     config_write(INDEX_PRIORITY, 24);
     check_registers();
+  endtask
+
+  // The window depth is taken from the ports, so that the refill sweep follows the parameter. It is the number of
+  // writes held at a write limit of zero that a read to another address still passes.
+  task automatic find_window_depth(output int depth[CHANNELS]);
+    bit [CHANNELS-1:0] found;
+    found = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      set_limit(c, 16, 0, 64);
+      depth[c] = 0;
+    end
+    wait_sent();
+    wait_core(4);
+    for (int n = 1; n <= 25 && found != '1; n++) begin
+      for (int c = 0; c < CHANNELS; c++)
+        if (!found[c]) begin
+          submit(c, write_packet(fresh_address()));
+          submit(c, read_packet(fresh_address()));
+        end
+      wait_sent();
+      wait_core(40);
+      for (int c = 0; c < CHANNELS; c++)
+        if (!found[c] && model.current.channel[c].cursor.next_read != model.current.channel[c].reads.size()) begin
+          found[c] = 1;
+          depth[c] = n - 1;
+        end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      set_limit(c, 16, 32, 64);
+      if (!found[c] || depth[c] < 1)
+        model.fail($sformatf("channel %0d: no write window depth found (%0d)", c, depth[c]));
+    end
+    wait_drained(6000);
+  endtask
+
+  // A full window and one write W outside are held with credit returns stopped. A write limit of one then lets the
+  // head go, and W enters as it leaves. A read one address bit away from W and a read to W's address arrive at
+  // every offset around that cycle: the first must pass W and the second must wait. The second round takes the
+  // complement of W's address, so that every address bit is compared both ways.
+  task automatic refill_sweep();
+    int depth[CHANNELS];
+    bit [39:0] base[CHANNELS];
+    find_window_depth(depth);
+    for (int c = 0; c < CHANNELS; c++)
+      base[c] = fresh_address();
+    for (int round = 0; round < 2; round++)
+      for (int offset = 0; offset < 20; offset++) begin
+        bit [39:0] target[CHANNELS];
+        int reads[CHANNELS];
+        int writes[CHANNELS];
+        for (int c = 0; c < CHANNELS; c++) begin
+          set_limit(c, 16, 0, 64);
+          model.current.channel[c].hold = 1;
+        end
+        wait_sent();
+        wait_core(4);
+        for (int c = 0; c < CHANNELS; c++) begin
+          target[c] = round == 1 ? ~base[c] : base[c];
+          for (int i = 0; i < depth[c]; i++)
+            submit(c, write_packet(fresh_address()));
+          submit(c, write_packet(target[c]));
+        end
+        wait_sent();
+        wait_core(10);
+        for (int c = 0; c < CHANNELS; c++) begin
+          reads[c] = model.current.channel[c].cursor.next_read;
+          writes[c] = model.current.channel[c].cursor.next_write;
+        end
+
+        for (int c = 0; c < CHANNELS; c++)
+          set_limit(c, 16, 1, 64);
+        for (int c = 0; c < CHANNELS; c++) begin
+          packet_t packet;
+          packet = read_packet(target[c] ^ (40'd1 << ((3 * offset + 17 * round + 7 * c) % 40)));
+          packet.gap = offset;
+          submit(c, packet);
+          submit(c, read_packet(target[c]));
+        end
+        wait_sent();
+        wait_core(40);
+        for (int c = 0; c < CHANNELS; c++)
+          expect_delivered(c, reads[c] + 1, writes[c] + 1, $sformatf("refill round %0d offset %0d", round, offset));
+
+        for (int c = 0; c < CHANNELS; c++) begin
+          model.current.channel[c].hold = 0;
+          set_limit(c, 16, 32, 64);
+        end
+        wait_drained(6000);
+      end
   endtask
 
   // Every channel holds 31 writes behind a write limit of zero, with walking masks and pauses between beats.
@@ -1172,6 +1388,69 @@ module drumlin_rqp_tb;
     set_limit(1, 16, 32, 64);
     wait_drained();
     check_registers();
+
+    // Every channel places more than 8,192 reads in rounds of 3,000 that pass two writes held at a write limit of
+    // zero. The last round's second write enters the stream with the 14-bit read count past 8,192 and must still
+    // go. Each round ends with a write behind held reads, so the order test meets both top bits of the count.
+    for (int round = 0; round < 3; round++) begin
+      int writes[CHANNELS];
+      for (int c = 0; c < CHANNELS; c++)
+        set_limit(c, 48, 0, 64);
+      wait_sent();
+      wait_core(4);
+      for (int c = 0; c < CHANNELS; c++) begin
+        writes[c] = model.current.channel[c].cursor.next_write;
+        submit(c, write_packet(fresh_address()));
+        submit(c, write_packet(fresh_address()));
+        for (int i = 0; i < 3000; i++)
+          submit(c, read_packet(fresh_address()));
+      end
+      wait_sent(6000);
+      wait_core(60);
+      for (int c = 0; c < CHANNELS; c++)
+        expect_delivered(c, model.current.channel[c].reads.size(), writes[c],
+                         $sformatf("round %0d of 3,000 reads past two held writes", round));
+      for (int c = 0; c < CHANNELS; c++)
+        set_limit(c, 16, 32, 64);
+      wait_drained();
+      write_behind_held_reads();
+    end
+    check_registers();
+  endtask
+
+  // a write waits for older reads held at the read limit
+  task automatic write_behind_held_reads();
+    int reads[CHANNELS];
+    int writes[CHANNELS];
+    for (int c = 0; c < CHANNELS; c++) begin
+      set_limit(c, 2, 32, 64);
+      model.current.channel[c].hold = 1;
+    end
+    wait_sent();
+    wait_core(4);
+    for (int c = 0; c < CHANNELS; c++) begin
+      reads[c] = model.current.channel[c].cursor.next_read;
+      writes[c] = model.current.channel[c].cursor.next_write;
+      for (int i = 0; i < 3; i++)
+        submit(c, read_packet(fresh_address()));
+      submit(c, write_packet(fresh_address()));
+    end
+    wait_sent();
+    wait_core(60);
+    for (int c = 0; c < CHANNELS; c++)
+      expect_delivered(c, reads[c] + 2, writes[c], $sformatf("write behind reads held at the read limit, read %0d",
+                                                             model.current.channel[c].reads.size()));
+    for (int c = 0; c < CHANNELS; c++)
+      model.return_now(c, 1, 0, 0);
+    wait_core(60);
+    for (int c = 0; c < CHANNELS; c++)
+      if (model.current.channel[c].cursor.next_read != reads[c] + 3)
+        model.fail($sformatf("channel %0d read not placed after one read credit was returned", c));
+    for (int c = 0; c < CHANNELS; c++) begin
+      model.current.channel[c].hold = 0;
+      set_limit(c, 16, 32, 64);
+    end
+    wait_drained();
   endtask
 
   task automatic run_backpressure();
@@ -1349,6 +1628,13 @@ module drumlin_rqp_tb;
     traffic_on = 0;
     wait_drained();
     model.check_drained();
+    check_registers();
+
+    // flushes of the idle link timed against their handshake, after a short and a long reset
+    timed_flush(2);
+    wait_core(20);
+    timed_flush(14);
+    wait_core(20);
     check_registers();
 
     // short reset with the link idle, then a request in the first cycle

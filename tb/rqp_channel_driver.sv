@@ -101,6 +101,22 @@ module rqp_channel_driver
     ready_seen = ready;
     if (core_reset_edge && ready)
       model.fail($sformatf("req%0d_ready high while clk_core logic is in reset", c));
+
+    // Ready follows buffer space alone: high through a write, and between packets whenever a burst and a read
+    // entry are free. Requests not yet seen on the lanes bound those held. A core reset asserted since the last
+    // edge has emptied the model but not yet the ready register, so that edge is left out.
+    if (!core_reset_edge && !ready && !model.before_reset(edge_time)) begin
+      int writes_held;
+      int reads_held;
+      writes_held = model.current.channel[c].writes.size() - model.current.channel[c].cursor.next_write;
+      reads_held = model.current.channel[c].reads.size() - model.current.channel[c].cursor.next_read;
+      if (active && beat != 0)
+        model.fail($sformatf("req%0d_ready low after beat %0d of a write", c, beat - 1));
+      else if (writes_held < 32 && reads_held < 64)
+        model.fail($sformatf("req%0d_ready low with at most %0d writes and %0d reads held", c, writes_held,
+                             reads_held));
+    end
+
     ready_low_cycles = ready ? 0 : ready_low_cycles + 1;
     since_reset = core_reset_edge ? 0 : since_reset + 1;
     if (ready_low_cycles == 12 && since_reset > 20 && !model.link_reset_active && !active &&
