@@ -341,7 +341,7 @@ Sizing
 synthesis to come nearest 48,000 cells, with the throughput unchanged, because the window only limits how far reads
 can pass writes.
 
-.. list-table:: Synthesized cells (the flow's Yosys run, macros excluded)
+.. list-table:: Synthesized cells (the flow's Yosys run, with the 24 macros)
    :header-rows: 1
 
    * - netlist
@@ -365,10 +365,13 @@ can pass writes.
    * - chosen (run r14)
      - 8
      - 48,025
+   * - channels in one generate block (runs r14, r15)
+     - 8
+     - 47,915
 
 Each window entry costs about 1,060 cells over the four channels (1,704 from 9 to 8, where the entry index narrows
-from four bits to three). A depth of 9 came nearest 48,000 at first; the fixes that followed added about 1,200 cells,
-and a depth of 8 now comes nearest. The workload run gives the same ``tx_cycles_per_flit`` (4.000) at 16, 12, 9
+from four bits to three). A depth of 9 came nearest 48,000 at first. The fixes that followed added about 1,200 cells,
+so a depth of 8 now comes nearest. The workload run gives the same ``tx_cycles_per_flit`` (4.000) at 16, 12, 9
 and 8.
 
 Clock trees and forwarded clocks
