@@ -5,7 +5,7 @@ VIEW_CORNERS := SS TT FF
 SIGNOFF_CORNERS := SS FF
 SCAN_SIM_STAGE ?= final
 
-.PHONY: scan cts routed final gds views lane-report clock-report slvt-report scan-sim own-checks
+.PHONY: scan cts routed final gds views lane-report clock-report slvt-report scan-sim own-checks layout-picture
 
 scan: $(FLOW_OUT)/scan/$(DESIGN).odb
 cts: $(FLOW_OUT)/cts/$(DESIGN).odb
@@ -70,3 +70,9 @@ scan-sim: $(FLOW_OUT)/$(SCAN_SIM_STAGE)/$(DESIGN).odb
 	  $(FLOW_OUT)/reports/scan_chain_order.txt $(FLOW_OUT)/scan_sim)
 
 own-checks: lane-report clock-report slvt-report scan-sim
+
+# the README's layout picture, reduced from the finish stage's
+doc/layout.png: $(FLOW_OUT)/final/$(DESIGN).odb
+	convert $(FLOW_OUT)/final/layout.png -resize 380x380 $@
+
+layout-picture: doc/layout.png
