@@ -41,9 +41,9 @@ Global routing found no overflow (M3 the fullest at 41% of its resource), and de
      - 14,699, 52%
 
 The final database holds 59,522 cells with the 24 macros (sign-off counts 59,498 placed cells), 5,425 taps and
-280,026 fill cells. The own utilization check reads 60.2% on the final database: cells and macros over the L core's own area of
-24,166 um2. Sign-off's 52.4% divides cells, taps and macros by the core's whole rectangle (28,059 um2), notch
-included.
+280,026 fill cells. The own utilization check reads 60.2% on the final database: cells and macros over the L
+core's own area of 24,166 um2. Sign-off's 52.4% divides cells, taps and macros by the core's whole rectangle
+(28,059 um2), notch included.
 
 ``signoff run signoff/drumlin_rqp.toml -j 8`` then ran whole on this layout (``build/signoff/drumlin_rqp``,
 16 minutes). The bench, coverage and mutants checks of that run read a testbench with uncommitted additions, so
@@ -72,6 +72,13 @@ committed (ec7b4d5), and the whole run was repeated on the tree of commit 2f20ec
    SIGNOFF PASS drumlin_rqp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Its layout figures equal those of the first whole run below.
+
+Sign-off's notes say what these checks leave out. The DRC deck ran on 65 of the die's 324 windows (another
+``--seed`` draws others), and 37,781 markers in 18 rules that stock blocks also break were not judged. ASAP7 has no
+LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted. Equivalence and
+the RTL comparison hold ``scan_en`` at 0 and leave ``scan_out`` out. Crossings inside the register-file models are
+not seen, and the shift mode was not searched for crossings. Power takes its activity from a run without cell
+delays, so glitch power is left out, and the macros' power is only what their Liberty states.
 
 .. list-table:: Figures of this run (sign-off unless stated)
    :header-rows: 1
