@@ -3,13 +3,13 @@
 SHELL := /bin/bash
 ROOT := $(CURDIR)
 BUILD := $(ROOT)/build
-THREADS ?= 4
+THREADS ?= 8
 
 .PHONY: all help
 all: placed
 
 help:
-	@echo "targets: sim bench model synth floorplan placed signoff-early check-floorplan clean"
+	@echo "targets: sim bench xcheck model synth floorplan placed check-floorplan signoff-early routed final views own-checks layout-picture signoff clean"
 
 include tb/bench.mk
 include model/murphi/model.mk

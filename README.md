@@ -83,11 +83,14 @@ Known weaknesses, each listed in `signoff/pending` where it is a figure:
 | `make placed` | synthesis, floorplan, macros, pins, taps, power grid, placement, timing reports |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make routed`, `make final`, `make views` | scan, clock trees, routing, GDS and the hand-off views |
+| `make own-checks` | lane window, clock trees, SLVT share and utilization, scan shift on the final layout |
+| `make layout-picture` | the layout picture above, from the finish stage's |
 | `make signoff` | the whole flow from a clean checkout, then `signoff` and the project's own checks |
 | `bash .ci/run` | what CI runs on every landing |
 
 Stages write their databases under `build/flow/<stage>/` and rerun only when the content of their inputs changes.
-Thread counts are pinned by `THREADS` (default 4).
+Thread counts are pinned by `THREADS` and `BACKEND_THREADS` (both 8 by default, as in run r15), because
+placement and routing repeat exactly only at a fixed count.
 
 ## Tools
 
