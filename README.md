@@ -61,7 +61,8 @@ Closed: the specification and review table, the protocol models, the full-size R
 (twelve runs; coverage and mutants in CI), the constraints by mode, the flow from synthesis to GDS with scan, clock
 trees, port buffers and the hand-off views (GDS, LEF with the L outline, Liberty and SPEF for each corner, netlist,
 SDC with `budget.tcl`), and the project's own checks (lane window, clocks, SLVT and utilization, scan shift,
-four-state simulation, floorplan), which `make signoff` runs.
+four-state simulation, floorplan), which `make signoff` runs. Open: no sign-off check is open. The weaknesses
+below stay listed until a change with its own reason removes them.
 
 Known weaknesses, each listed in `signoff/pending` where it is a figure:
 - A write that more than 8,191 reads pass while it waits is held until the read count comes round again.
