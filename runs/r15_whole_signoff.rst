@@ -73,6 +73,15 @@ committed (ec7b4d5), and the whole run was repeated on the tree of commit 2f20ec
 
 Its layout figures equal those of the first whole run below.
 
+``make signoff`` was then run in a fresh clone of commit b6302dd with an empty build folder and the default of
+eight threads (50 minutes: routing 1,328 s, sign-off 552 s). Synthesis gave the same netlist (equal checksums), the
+placement and scan reports were equal, and the command ended::
+
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS drumlin_rqp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check does not apply in a clone outside the project's folder, which has no locked files beside it.
+
 Sign-off's notes say what these checks leave out. The DRC deck ran on 65 of the die's 324 windows (another
 ``--seed`` draws others), and 37,781 markers in 18 rules that stock blocks also break were not judged. ASAP7 has no
 LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted. Equivalence and

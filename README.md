@@ -52,7 +52,9 @@ excerpt of it.
 The design is **signed off**: the whole `signoff run signoff/drumlin_rqp.toml --record` on the layout of run r15
 gave `SIGNOFF PASS drumlin_rqp: 28 passed` (no check failed or open; frozen, antenna, rebuilt, levels, faults and
 record not applicable) on the tree of commit 2f20ec0, and its figures are in `runs/signoff.csv` (commit 98e0602).
-The layout was built by the committed scripts in one run of `make final views own-checks` at eight threads.
+The layout was built by the committed scripts in one run of `make final views own-checks` at eight threads, and
+`make signoff` in a fresh clone of commit b6302dd rebuilt it to the same figures and gave SIGNOFF PASS again, with
+the record check passing.
 
 **RTL freeze** is declared at commit 6528612 (`WINDOW_DEPTH` 8, channels in one generate block), the RTL of the
 r15 layout. A later RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`.
