@@ -396,8 +396,35 @@ Floorplan
 ---------
 
 The outline is an L. The adapter and PHY macro fill the notch at the lower right. The notch has no rows and is
-blocked for placement and for routing on every layer. The floorplan's sizes are derived from the first synthesis in
-the flow's settings, so that cells and macros fill 52% of the L-shaped core.
+blocked for placement and for routing on every layer.
+
+The outline is fixed at RTL freeze, so that a later netlist change cannot move it. It was derived once from the
+frozen netlist (47,915 cells, 6,388.3 um2 of cells and 6,179.7 um2 of macros), to fill 52% of the L-shaped core.
+That takes an L core of 24,169 um2. With the notch of 64.368 x 60.48 um (149 macro-grid columns by 28 grid rows),
+a square core box of 28,062 um2 has a side of 167.52 um, which becomes 167.616 um on the 0.432 um grid and
+167.4 um (620 rows of 0.27 um) in height. A margin of 2.16 um on each side gives the die.
+
+.. list-table:: Fixed outline
+   :header-rows: 1
+
+   * - item
+     - size
+   * - die (bounding box)
+     - 171.936 x 171.720 um, 29,524.8 um2 (the specification's goal is at most 29,600 um2)
+   * - core box
+     - 167.616 x 167.400 um
+   * - notch, lower right
+     - 64.368 x 60.480 um
+   * - margin, core to die
+     - 2.16 um
+   * - L core
+     - 24,165.9 um2
+   * - column over the notch
+     - 64.368 x 106.920 um
+
+The floorplan stage stops when the synthesized cells and macros fill less than 51% or more than 53% of the fixed L
+core, or when a size is off its grid. The utilization of the placed and routed layout is reported by the
+floorplan check.
 
 .. code-block:: text
 
@@ -417,6 +444,39 @@ into the four above its top edge. Each group's transmit logic lies between its F
 keep R0 or MY orientation, lie on the placement grid with halos for pin access, and leave routing channels toward
 their pins. The column above the notch is the tightest region (the plan's review, R11), so channel 3's window and
 slot stream lie beside the packer.
+
+Spare cells
+-----------
+
+Spare groups are added after global placement, so that a later metal-only change finds a gate within reach of any
+net. A group holds an inverter (``INVx2``), a buffer (``BUFx2``), a ``NAND2x1``, a ``NOR2x1``, an ``AOI21x1`` and
+a scan flip-flop (``SDFHx1``), in LVT, with every input tied low by one tie cell of its own. The groups lie on a grid
+of 16.2 um (60 rows) over the L core, the column above the notch and the transmit bands beside the FIFO macros
+included. A grid point that falls on a macro or its halo moves to the nearest macro edge, and a point that then lies
+closer than half a pitch to another group is dropped. This gives 70 groups of 7 cells, 490 cells or about 1% of the
+synthesized netlist. With a group every 16.2 um, no cell is further than about 16 um from a spare group, which keeps
+the new wires of a small change short.
+
+The spare logic and tie cells are ``dont_touch``, so that no repair removes or resizes them. The flip-flops are not,
+because the tree builder stops on a ``dont_touch`` sink. Each spare flip-flop is clocked by the domain of the
+nearest register, so it is a leaf of that domain's tree, and stays out of the scan chains. Spare cells are named
+``spare_rRR_cCC_KIND`` (for example ``spare_r03_c05_nand2``), by the grid row and column, and the final stage lists
+every one with its place. They are added in the layout, so the synthesized cell count leaves them out.
+
+Post-route ECO stage
+--------------------
+
+Timing repair up to routing works on estimated parasitics. The ECO stage reads the routed database, extracts its
+parasitics (the kit has one rule set for SS and FF) and repairs slew and capacitance, then setup at SS and hold at
+FF with margins of 25 ps and 18 ps. Sign-off must read at least 10 ps of hold, to leave room for the 4 to 6 ps that
+flat timing of the die reads worse inside a block than the block alone. The routing after the repair takes about
+2 ps of the margin, and the rest is kept against the difference between the flow's extraction and sign-off's.
+
+Every cell that the repair did not add or resize is locked through legalisation, so only new and resized cells
+move, and the global route is updated incrementally for the nets whose pins changed or moved. The detailed router
+of the installed OpenROAD does not take over routed wires, so the stage removes every signal wire and routes all
+nets again in detail on the updated global route. The antenna check follows, and the final stage fills the ECO's
+database.
 
 Power
 -----

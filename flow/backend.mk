@@ -5,11 +5,12 @@ VIEW_CORNERS := SS TT FF
 SIGNOFF_CORNERS := SS FF
 SCAN_SIM_STAGE ?= final
 
-.PHONY: scan cts routed final gds views lane-report clock-report slvt-report scan-sim own-checks layout-picture
+.PHONY: scan cts routed eco final gds views lane-report clock-report slvt-report scan-sim own-checks
 
 scan: $(FLOW_OUT)/scan/$(DESIGN).odb
 cts: $(FLOW_OUT)/cts/$(DESIGN).odb
 routed: $(FLOW_OUT)/routed/$(DESIGN).odb
+eco: $(FLOW_OUT)/eco/$(DESIGN).odb
 final: $(FLOW_OUT)/final/$(DESIGN).odb
 gds: $(FLOW_OUT)/final/$(DESIGN).gds
 views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_OUT)/views/$(DESIGN)_$(corner).lib)
@@ -32,8 +33,14 @@ $(FLOW_OUT)/stamps/routed: $(FLOW_OUT)/cts/$(DESIGN).odb FORCE
 $(FLOW_OUT)/routed/$(DESIGN).odb: $(FLOW_OUT)/stamps/routed
 	$(call run,routed,$(BACKEND_RUN) flow/route.tcl)
 
-# fill, final database and netlist, GDS and the layout picture
-$(FLOW_OUT)/stamps/final: $(FLOW_OUT)/routed/$(DESIGN).odb FORCE
+# repair on extracted wires, only new and resized cells moved, changed nets routed again
+$(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/routed/$(DESIGN).odb FORCE
+	$(call stamp,eco,flow/eco.tcl $(OPEN_TCL) $(CONSTRAINTS) $<,$(BACKEND_SETTINGS))
+$(FLOW_OUT)/eco/$(DESIGN).odb: $(FLOW_OUT)/stamps/eco
+	$(call run,eco,$(BACKEND_RUN) flow/eco.tcl)
+
+# fill, final database and netlist, GDS and the spare-cell list
+$(FLOW_OUT)/stamps/final: $(FLOW_OUT)/eco/$(DESIGN).odb FORCE
 	$(call stamp,final,flow/finish.tcl $(OPEN_TCL) $<,$(BACKEND_SETTINGS))
 $(FLOW_OUT)/final/$(DESIGN).odb: $(FLOW_OUT)/stamps/final
 	$(call run,final,$(BACKEND_RUN) flow/finish.tcl)
@@ -50,6 +57,8 @@ timing-cts-%: $(FLOW_OUT)/cts/$(DESIGN).odb
 	$(call run,timing_cts_$*,CORNER=$* STAGE=cts $(BACKEND_RUN) flow/timing_report.tcl)
 timing-routed-%: $(FLOW_OUT)/routed/$(DESIGN).odb
 	$(call run,timing_routed_$*,CORNER=$* STAGE=routed $(BACKEND_RUN) flow/timing_report.tcl)
+timing-eco-%: $(FLOW_OUT)/eco/$(DESIGN).odb
+	$(call run,timing_eco_$*,CORNER=$* STAGE=eco $(BACKEND_RUN) flow/timing_report.tcl)
 timing-final-%: $(FLOW_OUT)/final/$(DESIGN).odb
 	$(call run,timing_final_$*,CORNER=$* STAGE=final $(BACKEND_RUN) flow/timing_report.tcl)
 
@@ -70,9 +79,3 @@ scan-sim: $(FLOW_OUT)/$(SCAN_SIM_STAGE)/$(DESIGN).odb
 	  $(FLOW_OUT)/reports/scan_chain_order.txt $(FLOW_OUT)/scan_sim)
 
 own-checks: lane-report clock-report slvt-report scan-sim
-
-# the README's layout picture, reduced from the finish stage's
-doc/layout.png: $(FLOW_OUT)/final/$(DESIGN).odb
-	convert $(FLOW_OUT)/final/layout.png -resize 380x380 $@
-
-layout-picture: doc/layout.png

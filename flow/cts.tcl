@@ -49,6 +49,67 @@ foreach buffer $forward_buffers {
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $cts_buffers -sink_clustering_enable \
   -apply_ndr none -dont_use_dummy_load
+
+# a leaf whose driver the obstruction-aware tree pushed across the channel macros hangs on the nearest buffer of the
+# same level instead; such a leaf was the latest in its domain, and its registers take request ports
+set levels {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_(\d+)_\d+_.*_(clk_core|clk_tx)_regs$} [$inst getName] -> level tree]} { dict lappend levels $tree/$level $inst }
+}
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc distance {a b} {
+  lassign [center $a] ax ay
+  lassign [center $b] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+set rehung 0
+set taken {}
+foreach leaf [$block getInsts] {
+  if {![regexp {^clkbuf_leaf_\d+_(clk_core|clk_tx)_regs$} [$leaf getName] -> tree]} continue
+  set input [$leaf findITerm A]
+  set driver [[[$input getNet] getFirstOutput] getInst]
+  if {![regexp {^clkbuf_(\d+)_} [$driver getName] -> level] || ![dict exists $levels $tree/$level]} continue
+  set reach [distance $leaf $driver]
+  if {$reach < $leaf_reach * $dbu} continue
+  set nearest [lindex [lsort -integer -index 0 [lmap other [dict get $levels $tree/$level] { list [distance $leaf $other] $other }]] 0]
+  lassign $nearest closer other
+  if {$closer > $reach / 3} continue
+  dict incr taken $other
+  $input disconnect
+  $input connect [[$other findITerm Y] getNet]
+  puts [format "cts: %s from %s (%.1f um) to %s (%.1f um)" [$leaf getName] [$driver getName] [expr {$reach / double($dbu)}] \
+    [$other getName] [expr {$closer / double($dbu)}]]
+  incr rehung
+}
+puts "cts: $rehung leaves hung on a nearer buffer"
+
+# a buffer that took more than a few leaves is split in two, left and right, on the same input net
+dict for {parent count} $taken {
+  if {$count <= $leaf_takers} continue
+  set output [[$parent findITerm Y] getNet]
+  set loads [lsort -integer -index 0 [lmap iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    list [lindex [center [$iterm getInst]] 0] $iterm
+  }]]
+  set clone [odb::dbInst_create $block [$parent getMaster] [$parent getName]_split]
+  set half [odb::dbNet_create $block [$output getName]_split]
+  $half setSigType CLOCK
+  [$clone findITerm A] connect [[$parent findITerm A] getNet]
+  [$clone findITerm Y] connect $half
+  set right [lrange $loads [expr {[llength $loads] / 2}] end]
+  foreach load $right {
+    set iterm [lindex $load 1]
+    $iterm disconnect
+    $iterm connect $half
+  }
+  lassign [center [[lindex $right 0 1] getInst]] x y
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  puts [format "cts: %s split, %d of its %d leaves on %s" [$parent getName] [llength $right] [llength $loads] [$clone getName]]
+}
 repair_clock_nets
 foreach buffer $forward_buffers {
   [$buffer findITerm A] connect [[$block findBTerm clk_tx] getNet]
@@ -154,11 +215,8 @@ for {set round 0} {$round < 4} {incr round} {
 }
 detailed_placement
 
-# repair in the flow session: scan_en is free so that the chains get hold repair, but it has no functional setup
-# budget, and lane outputs are judged against their forwarded clocks one corner at a time, where the mixed-corner
-# latency of fwd_a and fwd_b cannot mislead the repair
-set_false_path -setup -from [get_ports scan_en]
-set_false_path -to $lane_ports
+# repair in the flow session
+flow_exceptions
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10 -skip_buffer_removal -max_utilization $max_utilization -repair_tns 100

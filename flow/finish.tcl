@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] open.tcl]
 
-read_db $out/routed/$design_name.odb
+read_db $out/eco/$design_name.odb
 
 # fill every row, taps kept; no decaps after routing, where they could break spacing to wires
 set fillers {}
@@ -8,6 +8,23 @@ foreach vt $vt_tags { lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$
 filler_placement $fillers
 check_placement -verbose
 global_connect
+
+# spare cells, for a later metal-only change
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $out/reports/spare_cells.txt w]
+puts $report [format "%-24s %-22s %9s %9s  %s" instance master x_um y_um dont_touch]
+set spares 0
+foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} [$block getInsts]] {
+  if {![string match spare_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  puts $report [format "%-24s %-22s %9.3f %9.3f  %s" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {[$inst isDoNotTouch] ? "yes" : "no"}]]
+  incr spares
+}
+close $report
+if {$spares == 0} { error "no spare cells in the layout" }
+puts "final: $spares spare cells listed"
 
 save_checkpoint final
 write_def $out/final/$design_name.def
@@ -25,7 +42,3 @@ set ::env(GDS_ALLOW_EMPTY) {fakeregfile_.*}
 exec klayout -zz -rd design_name=$design_name -rd in_def=$out/final/$design_name.def -rd in_files=[join $cell_gds] \
   -rd seal_file= -rd out_file=$out/final/$design_name.gds -rd tech_file=$tech_file -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
-
-# layout picture, drawn without a display
-set ::env(QT_QPA_PLATFORM) offscreen
-save_image -resolution 0.25 $out/final/layout.png

@@ -19,19 +19,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# outline: an L whose core holds the cells and macros at the target utilization
+# outline: the L fixed at RTL freeze, on the macro grid and whole rows
 lassign $macro_grid grid_x grid_y
+lassign $floorplan_die die_width die_height
 lassign $floorplan_notch notch_width notch_height
-set notch_width [expr {ceil($notch_width / $grid_x) * $grid_x}]
-set notch_height [expr {ceil($notch_height / $grid_y) * $grid_y}]
 set margin $floorplan_margin
-set core_l_area [expr {($cell_area + $macro_area) / $floorplan_utilization}]
-set box_area [expr {$core_l_area + $notch_width * $notch_height}]
-set core_width [expr {sqrt($box_area / $floorplan_aspect)}]
-set core_width [expr {round($core_width / $grid_x) * $grid_x}]
-set core_height [expr {round($box_area / $core_width / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+foreach {name value grid} [list "core width" $core_width $grid_x "core height" $core_height $row_height \
+    "notch width" $notch_width $grid_x "notch height" $notch_height $grid_y] {
+  if {abs($value / $grid - round($value / $grid)) > 1e-6} { error "$name $value um is off its $grid um grid" }
+}
 set notch_x [expr {$die_width - $notch_width}]
 set die [list 0 0 $notch_x 0 $notch_x $notch_height $die_width $notch_height $die_width $die_height 0 $die_height]
 set core [list $margin $margin [expr {$notch_x - $margin}] $margin [expr {$notch_x - $margin}] [expr {$notch_height + $margin}] \
@@ -53,6 +51,7 @@ foreach row [$block getRows] {
   }
 }
 
+# the synthesized netlist must still fit the fixed outline at its planned utilization
 set core_l_actual [expr {$core_width * $core_height - $notch_width * $notch_height}]
 set utilization [expr {($cell_area + $macro_area) / $core_l_actual}]
 set report [open $out/reports/floorplan.txt w]
@@ -65,7 +64,12 @@ puts $report [format "core box         %10.3f x %.3f um" $core_width $core_heigh
 puts $report [format "notch            %10.3f x %.3f um" $notch_width $notch_height]
 puts $report [format "column over notch %9.3f x %.3f um" $notch_width [expr {$die_height - $notch_height - 2 * $margin}]]
 puts $report [format "rows             %10d" [llength [$block getRows]]]
+puts $report [format "die area         %10.1f um2 (bounding box)" [expr {$die_width * $die_height}]]
 close $report
 puts [exec cat $out/reports/floorplan.txt]
+lassign $floorplan_utilization_range low high
+if {$utilization < $low || $utilization > $high} {
+  error [format "the synthesized cells and macros fill %.3f of the fixed core, outside %.2f to %.2f" $utilization $low $high]
+}
 
 save_checkpoint floorplan

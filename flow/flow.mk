@@ -5,7 +5,7 @@ REPORT_CORNERS := SS FF
 DESIGN := drumlin_rqp
 
 # stage sections of flow/settings.tcl, in flow order
-FLOW_SECTIONS := kit|synthesis|floorplan|macros|pins|taps|power|placement|routing estimate|reports|checks
+FLOW_SECTIONS := kit|synthesis|floorplan|macros|pins|taps|power|placement|routing estimate|clock trees|eco|reports|checks
 settings_upto = awk -v stage='$(1)' '/^\# ($(FLOW_SECTIONS))$$/ { if (found) exit; if (substr($$0, 3) == stage) found = 1 } { print }' $(ROOT)/flow/settings.tcl
 
 # A stage reruns only when the content of its inputs changes: its stamp is rewritten only then.

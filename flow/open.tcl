@@ -25,6 +25,14 @@ proc read_constraints {mode} {
   puts -nonewline $::constraint_messages
 }
 
+# flow-session exceptions: scan_en is free so that the chains get hold repair, but it has no functional setup
+# budget, and lane outputs are judged against their forwarded clocks one corner at a time, where the mixed-corner
+# latency of fwd_a and fwd_b cannot mislead the repair
+proc flow_exceptions {} {
+  set_false_path -setup -from [get_ports scan_en]
+  set_false_path -to [get_ports {lane_a_data[*] lane_a_valid[*] lane_b_data[*] lane_b_valid[*]}]
+}
+
 proc load_checkpoint {name corner {mode flow}} {
   read_db $::out/$name/$::design_name.odb
   read_corner $corner

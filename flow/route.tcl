@@ -35,10 +35,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "route: $moved pins on the notch's top edge moved to $pin_layer_vertical"
 
-# flow-session exceptions, as in the clock tree stage: scan_en has no functional setup budget, and the lanes are
-# judged against their forwarded clocks one corner at a time
-set_false_path -setup -from [get_ports scan_en]
-set_false_path -to [get_ports {lane_a_data[*] lane_a_valid[*] lane_b_data[*] lane_b_valid[*]}]
+flow_exceptions
 
 # global route on M2 to M7; it stops on overflow
 set_routing_layers -signal $signal_layers -clock $clock_layers

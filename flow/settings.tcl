@@ -40,10 +40,11 @@ set synth_buffer {BUFx2_ASAP7_75t_L A Y}
 set port_buffer BUFx2_ASAP7_75t_L
 
 # floorplan
-set floorplan_utilization 0.52
-set floorplan_aspect 1.0
-set floorplan_notch {64.0 60.0}
+set floorplan_die {171.936 171.720}
+set floorplan_notch {64.368 60.480}
 set floorplan_margin 2.16
+set floorplan_utilization 0.52
+set floorplan_utilization_range {0.51 0.53}
 set site_name asap7sc7p5t
 set row_height 0.27
 
@@ -86,11 +87,22 @@ set tie_separation 2
 set setup_margin 0
 set max_utilization 70
 set placement_corner SS
+set spare_pitch 16.2
+set spare_cells {inv INVx2_ASAP7_75t_L buf BUFx2_ASAP7_75t_L nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L
+  aoi21 AOI21x1_ASAP7_75t_L flop SDFHx1_ASAP7_75t_L}
 
 # routing estimate
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
+
+# clock trees
+set leaf_reach 30
+set leaf_takers 3
+
+# eco
+set eco_hold_margin 18
+set eco_setup_margin 25
 
 # reports
 set report_paths 10
@@ -99,3 +111,4 @@ set report_paths 10
 set asynchronous_inputs {rst_core_n rst_tx_n}
 set utilization_range {0.51 0.62}
 set scan_chains_expected 0
+set spare_group_range {60 80}

@@ -38,15 +38,38 @@ if {$corner eq "SS"} {
   set handle [open $out/views/$design_name.full.lef]
   set text [read $handle]
   close $handle
+  # signals stay on M1 to M7, so those layers are closed over the L; on M8 only the grid's straps are, and M9 has
+  # only the supply pins, so that the die's grid can reach them
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M8"} continue
+        lappend straps [format "      RECT  %.3f %.3f %.3f %.3f ;" [expr {[$wire xMin] / double($dbu)}] [expr {[$wire yMin] / double($dbu)}] \
+          [expr {[$wire xMax] / double($dbu)}] [expr {[$wire yMax] / double($dbu)}]]
+      }
+    }
+  }
+  if {![llength $straps]} { error "no M8 straps found for the abstract" }
   set lines {}
   set count 0
+  set inside 0
   foreach line [split $text \n] {
-    if {[regexp {^(\s*)RECT\s+0 0 (\S+) (\S+) ;} $line -> indent right top] && abs($right - $width) < 0.01 && abs($top - $height) < 0.01} {
-      lappend lines "${indent}RECT  0 0 $notch_left $notch_top ;" "${indent}RECT  0 $notch_top $width $height ;"
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set inside 1
+    } elseif {!$inside} {
+    } elseif {[regexp {^\s*END\s*$} $line]} {
+      set inside 0
+    } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      if {$layer in {M9 Pad}} continue
+      if {$layer eq "M8"} { set line [join [concat [list $line] $straps] \n] }
+    } elseif {[regexp {^(\s*)RECT\s+0 0 (\S+) (\S+) ;} $line -> indent right top] && abs($right - $width) < 0.01 && abs($top - $height) < 0.01} {
+      if {$layer in {M8 M9 Pad}} continue
+      set line "${indent}RECT  0 0 $notch_left $notch_top ;\n${indent}RECT  0 $notch_top $width $height ;"
       incr count
-    } else {
-      lappend lines $line
     }
+    lappend lines $line
   }
   if {$count == 0} { error "no whole-die obstruction found in the abstract" }
   set text [join $lines \n]

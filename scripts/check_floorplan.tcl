@@ -236,6 +236,32 @@ if {$stitched == 0} {
     "$stitched chains stitched, $scan_chains_expected expected; faults: [expr {[llength $chain_faults] ? $chain_faults : "none"}]"
 }
 
+# spare groups: complete, logic dont_touch, flip-flops free and clocked
+set groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_r\d+_c\d+)_(\w+)$} [$inst getName] -> group kind]} { dict lappend groups $group [list $kind $inst] }
+}
+set kinds [lsort [concat tie [dict keys $spare_cells]]]
+set spare_faults {}
+dict for {group members} $groups {
+  if {[lsort [lmap member $members { lindex $member 0 }]] ne $kinds} { lappend spare_faults "$group incomplete" }
+  foreach member $members {
+    lassign $member kind inst
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { lappend spare_faults "[$inst getName] unpowered" }
+    }
+    if {$kind eq "flop"} {
+      if {[$inst isDoNotTouch]} { lappend spare_faults "[$inst getName] dont_touch" }
+      if {[[$inst findITerm CLK] getNet] eq "NULL"} { lappend spare_faults "[$inst getName] unclocked" }
+    } elseif {![$inst isDoNotTouch]} {
+      lappend spare_faults "[$inst getName] not dont_touch"
+    }
+  }
+}
+lassign $spare_group_range low high
+report spare_cells [expr {[dict size $groups] >= $low && [dict size $groups] <= $high && ![llength $spare_faults]}] \
+  "[dict size $groups] groups (range $low to $high); faults: [expr {[llength $spare_faults] ? [lrange $spare_faults 0 4] : "none"}]"
+
 if {$failures} {
   puts "CHECK FAIL: $failures items"
   exit 1

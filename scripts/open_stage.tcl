@@ -14,7 +14,7 @@ proc open_stage {stage {corner ""}} {
   read_corner $corner
   source $::platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
-  if {$stage in {routed final}} {
+  if {$stage in {routed eco final}} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     set ::parasitics extracted

@@ -96,3 +96,9 @@ max = 4.0
 [[goal]]
 figure = "bench_read_latency"
 max = 16
+
+# outline fixed at RTL freeze: the L whose core holds the frozen netlist and
+# macros at 52% utilization (bounding box, notch included)
+[[goal]]
+figure = "die_area_um2"
+max = 29600
