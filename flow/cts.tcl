@@ -1,18 +1,9 @@
 source [file join [file dirname [info script]] open.tcl]
 
-# both corners, so that repair sees setup at SS and hold at FF
-read_db $out/scan/$design_name.odb
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach lib [concat [corner_libs $corner $vt_tags] $macro_libs] { read_liberty -corner $corner $lib }
-}
-source $platform_dir/setRC.tcl
+load_repair_session scan
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-
-# clock wires on M5, well below the platform's estimate
-set_wire_rc -clock -layer M5
 read_constraints flow
 
 # the clock port behind a net through buffers only, or nothing behind a clock gate

@@ -1,13 +1,6 @@
 source [file join [file dirname [info script]] open.tcl]
 
-# both corners, so that repair sees setup at SS and hold at FF
-read_db $out/routed/$design_name.odb
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach lib [concat [corner_libs $corner $vt_tags] $macro_libs] { read_liberty -corner $corner $lib }
-}
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+load_repair_session routed
 set ::clock_tree_built 1
 read_constraints flow
 flow_exceptions

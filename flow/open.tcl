@@ -33,6 +33,18 @@ proc flow_exceptions {} {
   set_false_path -to [get_ports {lane_a_data[*] lane_a_valid[*] lane_b_data[*] lane_b_valid[*]}]
 }
 
+# a repair session: both corners, so that repair sees setup at SS and hold at FF, and clock wires on M5, well
+# below the platform's estimate
+proc load_repair_session {stage} {
+  read_db $::out/$stage/$::design_name.odb
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach lib [concat [corner_libs $corner $::vt_tags] $::macro_libs] { read_liberty -corner $corner $lib }
+  }
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
 proc load_checkpoint {name corner {mode flow}} {
   read_db $::out/$name/$::design_name.odb
   read_corner $corner
