@@ -9,12 +9,15 @@ THREADS ?= 8
 all: placed
 
 help:
-	@echo "targets: sim bench xcheck model synth floorplan placed check-floorplan signoff-early routed final views own-checks layout-picture signoff clean"
+	@echo "targets: sim bench xcheck model synth floorplan placed check-floorplan signoff-early routed eco final views own-checks handoff pin-map integration-figures layout-picture signoff clean"
 
 include tb/bench.mk
 include model/murphi/model.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/handoff.mk
+include flow/picture.mk
+include flow/integration.mk
 
 .PHONY: clean
 clean:
