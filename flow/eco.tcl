@@ -35,7 +35,7 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -start_incremental
 repair_design -slew_margin 25
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -max_utilization $max_utilization -repair_tns 100
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_utilization $max_utilization
 buffer_bare_ports
 global_connect
 
