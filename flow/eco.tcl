@@ -89,6 +89,9 @@ puts "eco: $rewired nets to route again"
 detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
 check_antennas -report_file $out/reports/eco_antenna.txt
 
+# saved ahead of extraction, which drops the router's patches
+save_checkpoint eco
+
 # slack on the new wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -96,5 +99,3 @@ write_spef $out/eco/eco.spef
 foreach corner {SS FF} { read_spef -corner $corner $out/eco/eco.spef }
 report_to eco_after.txt {report_design_area} {report_worst_slack -max} {report_tns -max} {report_worst_slack -min} \
   {report_tns -min} {report_check_types -max_slew -max_capacitance -violators}
-
-save_checkpoint eco
