@@ -132,33 +132,31 @@ port and their 6 fF load on ``fwd_a`` and ``fwd_b``. ``make integration-figures`
      - TT
      - FF
    * - ``clk_core``, mean arrival for the budgets
-     - [[RUN figure]]
-     - [[RUN figure]]
-     - [[RUN figure]]
+     - 185.1
+     - 135.2
+     - 106.9
    * - ``clk_core``, late arrival, min / mean / max
-     - [[RUN figure]]
-     - [[RUN figure]]
-     - [[RUN figure]]
+     - 185.3 / 202.3 / 224.2
+     - 136.6 / 146.8 / 161.4
+     - 107.0 / 115.4 / 126.1
    * - ``clk_tx``, mean arrival for the budgets
-     - [[RUN figure]]
-     - [[RUN figure]]
-     - [[RUN figure]]
+     - 261.7
+     - 193.1
+     - 152.5
    * - ``clk_tx``, late arrival, min / mean / max
-     - [[RUN figure]]
-     - [[RUN figure]]
-     - [[RUN figure]]
+     - 275.8 / 280.5 / 289.8
+     - 203.0 / 206.3 / 212.3
+     - 159.9 / 162.5 / 166.9
    * - ``clk_tx`` to ``fwd_a``, early / late
-     - [[RUN figure]]
-     - [[RUN figure]]
-     - [[RUN figure]]
+     - 45.1 / 52.6
+     - 30.9 / 35.8
+     - 22.6 / 26.0
    * - ``clk_tx`` to ``fwd_b``, early / late
-     - [[RUN figure]]
-     - [[RUN figure]]
-     - [[RUN figure]]
+     - 45.1 / 52.6
+     - 30.9 / 35.8
+     - 22.6 / 26.0
 
-In run r15 the latest register clock arrival at SS was 224.2 ps on ``clk_core`` and 289.8 ps on ``clk_tx``, with
-skews of 31.9 and 14.0 ps, and ``fwd_a`` and ``fwd_b`` reached their pins 45.1 to 52.6 ps after ``clk_tx`` at SS and
-22.6 to 26.0 ps at FF.
+Each clock's skew over its registers was 38.9 ps (``clk_core``) and 14.0 ps (``clk_tx``) at SS in that run.
 
 Timing model
 ------------
@@ -257,35 +255,35 @@ flip-flops from ``scan_in`` to ``scan_out``.
    * - 0
      - ``clk_core``
      - ``scan_in[0]``, ``scan_out[0]``
-     - [[RUN figure]]
+     - 1,219
    * - 1
      - ``clk_core``
      - ``scan_in[1]``, ``scan_out[1]``
-     - [[RUN figure]]
+     - 1,219
    * - 2
      - ``clk_core``
      - ``scan_in[2]``, ``scan_out[2]``
-     - [[RUN figure]]
+     - 1,219
    * - 3
      - ``clk_core``
      - ``scan_in[3]``, ``scan_out[3]``
-     - [[RUN figure]]
+     - 1,218
    * - 4
      - ``clk_core``
      - ``scan_in[4]``, ``scan_out[4]``
-     - [[RUN figure]]
+     - 1,218
    * - 5
      - ``clk_core``
      - ``scan_in[5]``, ``scan_out[5]``
-     - [[RUN figure]]
+     - 1,218
    * - 6
      - ``clk_core``
      - ``scan_in[6]``, ``scan_out[6]``
-     - [[RUN figure]]
+     - 1,218
    * - 7
      - ``clk_tx``
      - ``scan_in[7]``, ``scan_out[7]``
-     - [[RUN figure]]
+     - 601
 
 Spare cells and changes after hand-off
 --------------------------------------
@@ -296,8 +294,8 @@ that holds every input low. The logic cells, the tie cell and its net are ``dont
 because the clock tree builder stops at a ``dont_touch`` sink, and it is clocked by the domain of the register
 nearest to it. Every spare instance is named ``spare_r<row>_c<column>_<kind>`` (kind ``inv``, ``buf``, ``nand2``,
 ``nor2``, ``aoi21``, ``flop`` or ``tie``), so that a query on ``spare_*`` finds them, and
-``reports/spare_cells.txt`` lists each with its master, place and ``dont_touch`` mark. Run [[RUN]] has
-[[spare count]] groups, [[spare count]] cells in all.
+``reports/spare_cells.txt`` lists each with its master, place and ``dont_touch`` mark. There are 70 groups on a
+16.2 um grid, 490 cells in all, about 1% of the synthesized netlist.
 
 Every build also repairs hold and setup after routing, in the ECO stage (``make eco``, ``flow/eco.tcl``) between
 routing and the final stage. On extracted parasitics it adds and resizes cells, legalises with only those cells free

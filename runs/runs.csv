@@ -14,3 +14,4 @@ r11_route_and_repair,uncommitted,final,3.4,0.0,5.7,0,0,16010,67445
 r13_first_signoff,d454299,final,16.1,0.0,3.7,0,0,8578,60610
 r14_window_depth_eight,6528612,synth,,,,,,12442,47915
 r15_whole_signoff,6528612,final,20.1,0.0,4.3,0,0,8361,59498
+r16_closure,c9a3c4b,final,23.1,0.0,15.4,0,0,8546,61212
