@@ -77,7 +77,7 @@ Pad.
 
 Static IR drop inside the block is at most 3% of each rail (the specification's limit), and that is the block's
 whole share, because the drop in the die's grid down to the block's M9 pins adds to it. The analysis adds 3 mW for
-each 128x64 macro and 2 mW for each 64x64 macro (60 mW for the 24) to the workload's power. Run r15 measured 2.66% on
+each 128x64 macro and 2 mW for each 64x64 macro (60 mW for the 24) to the workload's power. Run r16 measured 2.67% on
 ``VDD`` and 2.39% on ``VSS``.
 
 Keep-out and layers over the block
@@ -124,7 +124,7 @@ under the functional constraints with their derates. They include the constraint
 port and their 6 fF load on ``fwd_a`` and ``fwd_b``. ``make integration-figures`` writes them with
 ``scripts/integration_figures.tcl`` into ``build/flow/reports/integration_figures_<corner>.txt``.
 
-.. list-table:: Clock arrivals, run [[RUN]] (ps)
+.. list-table:: Clock arrivals, run r16 (ps)
    :header-rows: 1
 
    * - figure
@@ -231,7 +231,7 @@ first link flush has completed, a few cycles after both resets are released.
 Power
 -----
 
-In run r15 the block drew 197.3 mW at TT under the testbench's sustained workload, of which 176.6 mW are the macros'
+In run r16 the block drew 197.6 mW at TT under the testbench's sustained workload, of which 176.6 mW are the macros'
 Liberty figures. The macros have a typical view only, so the figure is an estimate. It also leaves out glitch power,
 because the activity comes from a simulation without cell delays.
 
@@ -245,7 +245,7 @@ it must change only while both clocks are stopped. The four flip-flops of the tw
 chain, and no chain ends on a synchronizer's first stage. ``reports/scan_chain_order.txt`` gives each chain's
 flip-flops from ``scan_in`` to ``scan_out``.
 
-.. list-table:: Scan chains, run [[RUN]]
+.. list-table:: Scan chains, run r16
    :header-rows: 1
 
    * - chain

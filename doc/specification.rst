@@ -378,6 +378,11 @@ Clock trees and forwarded clocks
 --------------------------------
 
 Each domain has its own tree with at most 80 ps of skew and at most 350 ps of insertion delay at the slow corner.
+The tree builder keeps its buffers off the macros, so a branch buffer meant for the ingress band above the channel
+macros can land below them, and its leaves there get input wires of 50 um or more and arrive late. A leaf more than
+30 um from its driver is therefore moved to the nearest buffer of the same level, and a buffer that takes more than
+three such leaves is split in two on the same input net. This brought the worst ``clk_core`` port register from
+50.7 ps (run r15) to 32.1 ps (run r16) from its domain's mean arrival at SS.
 Macro clock pins are taken off the tree builder's macro tree and hung on the register tree. Registers on port paths
 lie within 5% of the period of their domain's mean arrival. ``fwd_a`` and ``fwd_b`` are driven from the ``clk_tx``
 port by one buffer each at the notch corner, outside the tree.
@@ -475,8 +480,12 @@ flat timing of the die reads worse inside a block than the block alone. The rout
 Every cell that the repair did not add or resize is locked through legalisation, so only new and resized cells
 move, and the global route is updated incrementally for the nets whose pins changed or moved. The detailed router
 of the installed OpenROAD does not take over routed wires, so the stage removes every signal wire and routes all
-nets again in detail on the updated global route. The antenna check follows, and the final stage fills the ECO's
-database.
+nets again in detail on the updated global route. The database is saved before the stage extracts it again for its
+report, because extraction drops the router's patches. The antenna check follows, and the final stage fills the
+ECO's database.
+
+In run r16 the stage added 29 buffers for slew and 1,237 hold cells (1,266 cells), routed again with no violation,
+and sign-off read hold slack of +27.9, +20.2 and +15.4 ps at SS, TT and FF and setup slack of +23.1 ps at SS.
 
 Power
 -----
