@@ -15,3 +15,4 @@ r13_first_signoff,d454299,final,16.1,0.0,3.7,0,0,8578,60610
 r14_window_depth_eight,6528612,synth,,,,,,12442,47915
 r15_whole_signoff,6528612,final,20.1,0.0,4.3,0,0,8361,59498
 r16_closure,c9a3c4b,final,23.1,0.0,15.4,0,0,8546,61212
+r17_release,34adad3,final,23.1,0.0,15.4,0,0,8546,61212
