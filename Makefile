@@ -18,6 +18,7 @@ include flow/backend.mk
 include flow/handoff.mk
 include flow/picture.mk
 include flow/integration.mk
+include eco/eco.mk
 
 .PHONY: clean
 clean:

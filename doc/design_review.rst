@@ -119,3 +119,57 @@ S5. Each row names the bench run (``+test=NAME``), model or flow run that covers
      - Neither pointer is reset by its domain's reset. The flush handshake zeroes each at a moment when the other side
        does not use it.
      - ``reset_core``; flush handshake model
+
+Release 1.1
+-----------
+
+The release 1.1 change (the order frontier, see the specification's "Order stamps") was reviewed from the
+requirements, the specification and the patch by working concrete cases through it cycle by cycle: reads in flight
+from the queue macro, a link flush, a reset of either domain, the 32-write limit with a full window, write limit
+changes during traffic with 8,192 and 8,193 passing reads, a read pair placed in the cycle a command loads, and write
+numbers wrapping at 256. Each case was also simulated on the patched RTL with a monitor that compared every loaded
+count with the true number of older unplaced reads. No case showed a fault of the change. E1 is the release 1.0
+fault that the change removes, and E2 to E5 are weaknesses that the review found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Two writes are held at a write limit of zero while 10,000 reads pass them, and no request follows once the
+       limit is raised. The second write's command loads 10,000 reads placed after it as 6,384 older reads, cut to
+       112, and the channel's writes stop. Every number of passing reads from 8,193 to 16,383 does the same.
+     - high
+     - The order frontier frees a write that a younger read has passed. Otherwise no younger read is placed, and
+       the count is exact.
+     - ``held_write_wrap`` (fails on the release 1.0 RTL); write order model (the release 1.0 rule fails)
+   * - E2
+     - "Order stamps" said that a command slot waits for nothing but older reads, while the scheduler also holds a
+       write for credits and while the oldest read is not judged yet.
+     - low
+     - The section says that the command waits for no other read, and that the scheduler's holds come on top.
+     - specification
+   * - E3
+     - The frontier's range assertion allowed 40 numbers above the head, so a frontier drifting past the window's
+       tail would not fire.
+     - low
+     - ``frontier_within_window`` asserts the frontier from one below the head to the tail.
+     - every bench run
+   * - E4
+     - ``held_write_wrap`` covered only a write freed by the frontier, on write numbers 0 and 1, with 10,000
+       passing reads.
+     - medium
+     - Further phases of the run: a count wait after 8,193 passing reads with an older read held, write numbers
+       wrapping at 256, and a full window with writes outside it.
+     - ``held_write_wrap``
+   * - E5
+     - The write order model has no link flush, no reset and no writes outside the window.
+     - low
+     - The protocol models page states what the model leaves out. Those cases rest on the review's simulations and
+       the bench.
+     - ``reset_core``, ``reset_tx``, ``held_write_wrap``

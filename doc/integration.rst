@@ -7,8 +7,11 @@ the L-shaped outline of :doc:`specification`, and the adapter and PHY macro fill
 Hand-off views
 --------------
 
-``make handoff`` collects the views of one flow run into ``build/handoff/`` and writes ``MANIFEST.txt`` beside
-them, which gives the size and SHA-256 of every file with the commit and the run that built it.
+``make handoff`` collects the views of the release 1.1 layout (``build/eco1/``) into ``build/handoff/`` and writes
+``MANIFEST.txt`` beside them, which gives the size and SHA-256 of every file with the commit and the run that built
+it. ``make handoff-1.0`` does the same for the release 1.0 layout (``build/flow/``).
+``make handoff-package FLOW_OUT=<folder> HANDOFF_OUT=<folder>`` packages a layout that is already built, with no
+flow stage run first.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +36,7 @@ them, which gives the size and SHA-256 of every file with the commit and the run
      - views stage
    * - SDC for ``func`` and ``shift``, with ``budget.tcl``
      - ``sdc/``
-     - ``constraints/``
+     - ``scripts/handoff_sdc.py``, from ``constraints/``
    * - per-lane window report at SS and FF
      - ``reports/lane_window_final_<corner>.txt``
      - ``make lane-report``
@@ -202,9 +205,31 @@ Port budgets
 Every port budget is in ``constraints/budget.tcl``. The block's SDC files source it, and the neighbours' constraints
 must source the same file, so the two ends of each interface use one number.
 
-The SDC files also source the sign-off command's ``sdc.tcl``, whose ``at_mean_arrival`` refers each port budget to
-the mean clock arrival at the registers. A timing session that reads the packaged SDC needs that file at the path
-the SDC gives.
+The block's own SDC files also source the sign-off command's ``sdc.tcl``, whose ``at_mean_arrival`` refers each
+port budget to the clock pin of the register nearest the mean clock arrival of its domain. The packaged SDC files
+are standalone. They are the block's SDC files without that line, and they source only the ``budget.tcl`` beside
+them, which is the block's with an ``at_mean_arrival`` of its own. Before the tree is built (``clock_tree_built``
+unset or 0) it gives only the clock. Once ``clock_tree_built`` is set, it also gives the register clock pin that the
+sign-off command chose on the released layout. That pin differs by corner and by mode, so the session must set
+``rqp_corner`` to ``SS``, ``TT`` or ``FF`` before ``read_sdc``, and the mode is taken from the name of the SDC file:
+
+.. code-block:: tcl
+
+   set clock_tree_built 1
+   set rqp_corner FF
+   read_sdc sdc/drumlin_rqp_func.sdc
+
+If ``rqp_corner`` is unset or names another corner, ``read_sdc`` stops with an error that says so. The packaged SDC
+files must keep their names, and the pins hold only for the netlist of the same hand-off. Neighbours that source the
+packaged ``budget.tcl`` get this ``at_mean_arrival`` as well, so they must not call it for their own clocks.
+
+The hand-off targets read the packaged netlist, SPEF and SDC with the kit's libraries in an OpenROAD session that
+loads no file of the sign-off command, with ``rqp_corner`` set to the session's corner, and repeat the session with
+the block's own SDC, in both modes at each corner. They fail unless the two sessions count from the same reference
+pins and give the same counts of constrained and unconstrained endpoints, and the worst setup and hold slack of all
+paths, of the port paths and of each port agree within 0.5 ps. They also fail if the packaged ``at_mean_arrival``
+accepts an unset or unknown ``rqp_corner``. The figures are written to ``sdc_comparison.txt`` in the folder
+``HANDOFF_LOGS`` (``build/handoff_logs/`` by default).
 
 Far end and link reset
 ----------------------

@@ -304,7 +304,9 @@ the four channels are interleaved. Within one channel:
 #. A write's command slot never comes before the slot of an older read of its channel.
 #. Otherwise a read may come before an older write. Whether it does is free.
 
-A read is older than a write when it was taken before the write's first beat. The order between channels is free.
+A read is older than a write when it was taken before the write's first beat. Rule 4 holds a write only while an
+older read is unsent, however many younger reads pass it while it waits (release 1.1; in release 1.0 a write that
+8,193 to 16,383 reads passed was held for reads that never came). The order between channels is free.
 Read command slots and write data slots of one channel may be interleaved, so that a write may continue into the
 next flit.
 
@@ -491,6 +493,8 @@ Where requests meet
      - the read's slot comes after the write's last data slot
    * - a write and an older read of one channel to the same address (or any address)
      - the write's command slot comes after the read's slot
+   * - a write held (by its write limit, say) while any number of younger reads of its channel pass it
+     - the write's command slot may be placed as soon as no older read is unsent
    * - a read and an older write of one channel to different addresses
      - order free
    * - requests of different channels to one address

@@ -55,8 +55,24 @@ The figures below come from ``make model`` with Rumur v2025.02.02 on four thread
      - 1,623,772
      - 2 s
      - error (F5)
+   * - write order, release 1.1
+     - ``rqp_write_order.m``
+     - off
+     - 123,294
+     - 1,335,356
+     - 3 s
+     - no error
+   * - write order, release 1.0 rule
+     - ``rqp_write_order.m`` with ``FRONTIER`` false
+     - off
+     - about 6,000
+     - about 52,000
+     - below 1 s
+     - error, as expected (write held with no older read unplaced)
 
-The whole target takes about 120 s including generation and compilation. It fails on the RTL flush model
+The write-order rows come from ``make model-write-order``, which passes only when the release 1.1 rule has no error
+and the release 1.0 rule fails the exactness invariant. The 1.0 rule's state count varies a little with the threads.
+The whole ``make model`` target took about 245 s on four threads once the write-order model joined it. It fails on the RTL flush model
 until the power-on overlap of the resets is raised to two edges (F5).
 
 Message model
@@ -679,3 +695,26 @@ Directed tests
      - F2
      - Assert ``rst_core_n`` on each of the 20 core cycles after a power-on release, one run each, then offer one
        read. The expected outcome is open (decision 12). The model sends an old flit again.
+
+Write order model
+-----------------
+
+``rqp_write_order.m`` follows one channel's write-after-read test at a small width, with read counts of four bits
+(fourteen in the RTL), a queued command's count of two bits (seven), write numbers of four bits (eight), a read queue
+of three and at most three writes held. Each cycle a read or a write may arrive, the scheduler may place one read, a
+pair of reads or the head write slot, and the write limit may change. Reads are placed in order at any time, which
+covers every address match and priority. A command is fetched as soon as the slot queue has room and its count is
+loaded and counted down as in the RTL. The constant ``FRONTIER`` selects the release 1.1 rule (the order frontier,
+then the count) or the release 1.0 rule (the count alone). Ghost state holds, for each write, the number of older
+reads still unplaced. The model asserts that no write command is placed while an older read is unplaced, and states
+as an invariant that a held command has an older read unplaced. After every cycle the counts are shifted so that the
+reads placed and the window head return to zero, which loses nothing because every test is a difference.
+
+The release 1.0 rule fails the invariant in 15 cycles: three writes are held at a limit of zero, nine reads (more
+than half the count range) pass them, and the second write's command loads a count of reads that never come. This
+is the release 1.0 fault at a small width. The release 1.1 rule passes, and so do runs at five-bit widths and with
+four writes held.
+
+The model leaves out link flushes and resets, writes outside the window, the data slots (one flag for each write)
+and the slot queue's fetch timing. The bench's ``held_write_wrap`` and the review of release 1.1 cover those cases.
+

@@ -208,12 +208,27 @@ Each channel counts the writes that it takes in eight bits, and the reads that i
 read records the number of writes taken before it, in the reserved command bits 9:2, and a write the number of reads
 taken before it, in bits 15:2. Both records are cleared before the command is sent. A read is younger than a window
 entry when its record is above the entry's number, in modulo-256 arithmetic, and since a channel holds at most 32
-writes and writes never pass older reads, these numbers never lie 128 or more apart. Reads may pass a waiting write
-without bound, so the write-after-read test compares the write's record with the count of reads placed in fourteen
-bits. The test is exact while fewer than 8,192 reads pass one waiting write. A write that more reads pass (which takes
-a write limit held at zero for thousands of cycles) waits until the count comes round again, and this is listed as a
-known limit. With eight bits the limit was 128 reads, which the bench's ``passing_reads`` run shows (two writes held
-by a write limit of zero while 200 reads pass them).
+writes and writes never pass older reads, these numbers never lie 128 or more apart.
+
+A write's command slot waits while a read of its channel that is older than the write is unplaced, and for no other
+read. The scheduler's own holds (credits, and the hold while the oldest read is not judged yet) come on top. Reads
+may pass a waiting write without bound, so a count of reads alone cannot decide this. Each slot stream
+keeps an order frontier, a write number below which no write has an older read unplaced. The frontier is the highest
+record of the reads placed so far, raised to the window's head number whenever that is higher, since every write
+below the head is placed whole. Reads are placed in order and their records never fall, so the newest read placed in
+a cycle gives the frontier its new value. When a command slot is fetched, a write below the frontier (in modulo-256
+arithmetic) loads no older reads. A write at or above the frontier has seen no younger read placed, so every read
+placed so far is older than the write. The difference between the write's record and the count of reads placed is
+then the exact number of its older reads still unplaced, at most the read queue's 64, and it is counted down as reads
+are placed. A read is placed only when no older write waits outside the window, so the frontier lies from one below
+the window's head number (in the cycle the head moves) to its tail number, and both comparisons are exact for any
+number of passing reads.
+
+Release 1.0 compared the write's record with the count of reads placed alone. A write that 8,193 to 16,383 reads
+passed (or a number in each later band of 16,384) read as waiting for reads that would never come, and the channel's
+writes stopped. The bench's ``held_write_wrap`` run shows this on the 1.0 RTL (two writes held at a write limit of
+zero while 10,000 reads pass them, then no further request), and ``passing_reads`` covers 200 passing reads and
+rounds of 3,000.
 
 Write window and match
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -5,7 +5,6 @@ import sys
 from pathlib import Path
 
 design = "drumlin_rqp"
-root = Path(__file__).resolve().parent.parent
 flow = Path(sys.argv[1])
 package = Path(sys.argv[2])
 
@@ -17,9 +16,6 @@ for corner in ("SS", "TT", "FF"):
 items.append(("netlist", flow / "final" / f"{design}.v"))
 for corner in ("SS", "TT", "FF"):
     items.append(("spef", flow / "views" / f"{design}_{corner}.spef"))
-# the func SDC sources budget.tcl from its own folder, so the three stay together
-for name in (f"{design}_func.sdc", f"{design}_shift.sdc", "budget.tcl"):
-    items.append(("sdc", root / "constraints" / name))
 for name in ("lane_window_final_SS.txt", "lane_window_final_FF.txt", "scan_chain_order.txt", "spare_cells.txt"):
     items.append(("reports", flow / "reports" / name))
 
@@ -31,9 +27,9 @@ def fail(message):
     failures.append(message)
 
 
-# a failed run must leave no package behind that looks complete
+# a failed run must leave no package behind that looks complete, so the SDC that handoff_sdc.py writes goes too
 (package / "MANIFEST.txt").unlink(missing_ok=True)
-for folder in {folder for folder, _ in items}:
+for folder in {folder for folder, _ in items} | {"sdc"}:
     shutil.rmtree(package / folder, ignore_errors=True)
 
 for folder, source in items:
@@ -45,12 +41,6 @@ for folder, source in items:
         continue
     (package / folder).mkdir(parents=True, exist_ok=True)
     shutil.copyfile(source, package / folder / source.name)
-
-# SDC sources that must resolve inside the package
-for sdc in sorted((package / "sdc").glob("*.sdc")):
-    for name in re.findall(r"\[file join \[file dirname \[info script\]\] (\S+)\]", sdc.read_text()):
-        if not (sdc.parent / name).is_file():
-            fail(f"{sdc} sources {name}, which is not beside it")
 
 for spef in sorted((package / "spef").glob("*.spef")):
     with spef.open(errors="replace") as handle:

@@ -1,0 +1,118 @@
+# Release 1.1: the functional ECO on the released layout.
+# RTL freeze holds: the RTL, bench and test changes are patches, applied here to a copy under build/eco1/src.
+# The layout starts from release 1.0's final database, which the frozen flow builds in $(FLOW_OUT).
+
+ECO1 := $(BUILD)/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCHES := $(sort $(wildcard eco/1.1/*.patch))
+ECO1_COPIED := rtl tb tests model macros design.json
+ECO1_RUN := FLOW_OUT=$(ECO1) THREADS=$(BACKEND_THREADS) $(OPENROAD)
+ECO1_MAKE := $(MAKE) --no-print-directory FLOW_OUT=$(ECO1)
+# held nets that the router may route again where they block a changed net, each listed in the report
+ECO1_RELEASE := 30
+# held: the changed nets routed with every other wire held; whole: every signal net routed again (the fallback)
+ECO1_ROUTE ?= whole
+eco1_route = $(if $(filter held,$(ECO1_ROUTE)),ECO_RELEASE=$(ECO1_RELEASE) ECO_IN=$(1) ECO_OUT=$(2) THREADS=$(BACKEND_THREADS) \
+  $(OPENROAD) eco/route_held.tcl,ECO_IN=$(1) ECO_OUT=$(2) FLOW_OUT=$(2) THREADS=$(BACKEND_THREADS) $(OPENROAD) eco/eco1_reroute.tcl)
+
+.PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-final eco1-views eco1-own-checks eco1-wiring signoff-eco1
+
+eco1-src: $(ECO1_SRC)/design.json
+eco1-patch: $(ECO1)/patch/edits.tcl
+eco1: $(ECO1)/repair_routed/$(DESIGN).odb
+
+# A stage reruns only when the content of its inputs changes. $(1) stage, $(2) inputs, $(3) a setting
+define eco1_stamp
+	@mkdir -p $(ECO1)/stamps
+	@{ cd $(ROOT) && sha256sum $(2) && echo '$(3)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(1) stage name for the log, $(2) command
+define eco1_step
+	@mkdir -p $(ECO1)/logs
+	@echo "eco1: $(1)"
+	@start=$$(date +%s); cd $(ROOT) && $(2) > $(ECO1)/logs/$(1).log 2>&1 \
+	  || { tail -40 $(ECO1)/logs/$(1).log; echo "eco1: $(1) failed, see $(ECO1)/logs/$(1).log"; exit 1; }; \
+	  echo "eco1: $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+# the patched copy, and a design description whose paths point into it
+$(ECO1_SRC)/design.json: $(ECO1_PATCHES) eco/eco1_design.py $(shell find $(filter-out design.json,$(ECO1_COPIED)) -type f) design.json
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 eco/eco1_design.py $(ECO1_SRC) $(patsubst $(ROOT)/%,%,$(ECO1_SRC))
+
+# the patched RTL, synthesized by the released synthesis script; equivalence proves the layout against it.
+# The synthesis rule of flow.mk builds it, in a folder of its own.
+eco1-synth: $(ECO1_SRC)/design.json
+	@$(MAKE) --no-print-directory synth FLOW_OUT=$(ECO1)/flow FILES_F=$(patsubst $(ROOT)/%,%,$(ECO1_SRC))/rtl/files.f
+
+# release 1.0's final database, netlist and scan chains, the start of the ECO
+$(ECO1)/stamps/start: $(FLOW_OUT)/final/$(DESIGN).odb $(FLOW_OUT)/final/$(DESIGN).v FORCE
+	$(call eco1_stamp,start,$(FLOW_OUT)/final/$(DESIGN).odb $(FLOW_OUT)/final/$(DESIGN).def $(FLOW_OUT)/final/$(DESIGN).v)
+$(ECO1)/start/$(DESIGN).odb: $(ECO1)/stamps/start
+	mkdir -p $(ECO1)/start $(ECO1)/reports
+	cp $(FLOW_OUT)/final/$(DESIGN).odb $(FLOW_OUT)/final/$(DESIGN).def $(FLOW_OUT)/final/$(DESIGN).v $(FLOW_OUT)/final/$(DESIGN).gds $(ECO1)/start/
+	cp $(FLOW_OUT)/reports/scan_chain_order.txt $(ECO1)/reports/
+
+# the patch logic for one channel, mapped with the released libraries
+$(ECO1)/stamps/delta: FORCE
+	$(call eco1_stamp,delta,eco/eco1_delta.sv eco/eco1_delta.tcl flow/settings.tcl)
+$(ECO1)/delta/eco1_delta.v: $(ECO1)/stamps/delta
+	$(call eco1_step,delta,ECO1_OUT=$(ECO1)/delta yosys -c eco/eco1_delta.tcl)
+
+# the edits: registers whose next state changed, the patch logic on released nets, checked by simulation
+$(ECO1)/stamps/patch: $(ECO1)/start/$(DESIGN).odb eco1-synth $(ECO1)/delta/eco1_delta.v FORCE
+	$(call eco1_stamp,patch,eco/eco1_patch.py eco/eco1_netlist.py $(ECO1)/start/$(DESIGN).v $(ECO1)/start/$(DESIGN).def \
+	  $(ECO1)/flow/synth/$(DESIGN).v $(ECO1)/delta/eco1_delta.v)
+$(ECO1)/patch/edits.tcl: $(ECO1)/stamps/patch
+	$(call eco1_step,patch,python3 eco/eco1_patch.py $(ECO1)/start/$(DESIGN).v $(ECO1)/start/$(DESIGN).def \
+	  $(ECO1)/flow/synth/$(DESIGN).v $(ECO1)/delta/eco1_delta.v $(ECO1)/patch)
+
+# edits applied, new cells legalised with every released cell locked, changed nets' wires removed
+$(ECO1)/stamps/patched: $(ECO1)/patch/edits.tcl FORCE
+	$(call eco1_stamp,patched,eco/eco1_apply.tcl $(OPEN_TCL) flow/settings.tcl $(ECO1)/start/$(DESIGN).odb $<)
+$(ECO1)/patched/$(DESIGN).odb: $(ECO1)/stamps/patched
+	$(call eco1_step,patched,ECO1_START=$(ECO1)/start/$(DESIGN).odb ECO1_EDITS=$(ECO1)/patch/edits.tcl $(ECO1_RUN) eco/eco1_apply.tcl)
+
+# the changed nets routed, then slew, setup and hold repaired on extracted wires and the repaired nets routed.
+# Stage folders differ from the flow's, whose rules also exist in the sub-makes below under FLOW_OUT=$(ECO1).
+$(ECO1)/stamps/eco1_routed: $(ECO1)/patched/$(DESIGN).odb FORCE
+	$(call eco1_stamp,routed,$(wildcard eco/route_held*) eco/eco1_reroute.tcl $(OPEN_TCL) flow/settings.tcl $<,$(ECO1_ROUTE))
+$(ECO1)/patch_routed/$(DESIGN).odb: $(ECO1)/stamps/eco1_routed
+	$(call eco1_step,routed,$(call eco1_route,$(ECO1)/patched/$(DESIGN).odb,$(ECO1)/patch_routed))
+
+$(ECO1)/stamps/repaired: $(ECO1)/patch_routed/$(DESIGN).odb FORCE
+	$(call eco1_stamp,repaired,eco/eco1_repair.tcl $(OPEN_TCL) flow/settings.tcl $(CONSTRAINTS) $<)
+$(ECO1)/repaired/$(DESIGN).odb: $(ECO1)/stamps/repaired
+	$(call eco1_step,repaired,ECO1_START=$(ECO1)/start/$(DESIGN).odb $(ECO1_RUN) eco/eco1_repair.tcl)
+
+# the last stage's database goes where the finishing script reads it
+$(ECO1)/stamps/repair_routed: $(ECO1)/repaired/$(DESIGN).odb FORCE
+	$(call eco1_stamp,repair_routed,$(wildcard eco/route_held*) eco/eco1_reroute.tcl $(OPEN_TCL) flow/settings.tcl $<,$(ECO1_ROUTE))
+$(ECO1)/repair_routed/$(DESIGN).odb: $(ECO1)/stamps/repair_routed
+	$(call eco1_step,repair_routed,$(call eco1_route,$(ECO1)/repaired/$(DESIGN).odb,$(ECO1)/repair_routed))
+	mkdir -p $(ECO1)/eco && cp $@ $(ECO1)/eco/$(DESIGN).odb
+
+# fill, final database, netlist, GDS and spare list by the released finishing script; views and own checks alike.
+# The released rules build them in sub-makes, with the ECO's database taken as it is.
+eco1-final: $(ECO1)/repair_routed/$(DESIGN).odb
+	@$(ECO1_MAKE) -o $(ECO1)/eco/$(DESIGN).odb final
+eco1-views: eco1-final
+	@$(ECO1_MAKE) -o $(ECO1)/final/$(DESIGN).odb views
+eco1-own-checks: eco1-final eco1-wiring
+	@$(ECO1_MAKE) -o $(ECO1)/final/$(DESIGN).odb own-checks
+
+# nets rerouted and layers changed against release 1.0; fails on a change outside the ECO's nets
+eco1-wiring: eco1-final
+	$(call eco1_step,wiring,python3 eco/eco1_layers.py $(ECO1)/start/$(DESIGN).def $(ECO1)/final/$(DESIGN).def \
+	  $(ECO1)/reports/eco1_wiring.txt $(ECO1)/patched/changed_nets.txt $(ECO1)/repaired/changed_nets.txt)
+
+# sign-off of release 1.1, the project's own checks with it
+signoff-eco1: eco1-final eco1-views eco1-own-checks $(ECO1_SRC)/design.json
+	signoff run signoff/drumlin_rqp_eco1.toml --out $(BUILD)/signoff/drumlin_rqp_eco1
+
+# bench, four-state simulation and the 1.0 failure of the patched bench
+-include eco/bench.mk
