@@ -164,8 +164,10 @@ fault that the change removes, and E2 to E5 are weaknesses that the review found
      - ``held_write_wrap`` covered only a write freed by the frontier, on write numbers 0 and 1, with 10,000
        passing reads.
      - medium
-     - Further phases of the run: a count wait after 8,193 passing reads with an older read held, write numbers
-       wrapping at 256, and a full window with writes outside it.
+     - Further phases of the run: three writes held while 8,193 and 8,192 reads pass, then a count wait behind an
+       older read held by a read limit and by an address match; write numbers 250 to 258 held across the wrap at 256;
+       and a full window with 24 writes outside it and a transmit reset. Each fails on the release 1.0 RTL when run
+       alone.
      - ``held_write_wrap``
    * - E5
      - The write order model has no link flush, no reset and no writes outside the window.
@@ -173,3 +175,13 @@ fault that the change removes, and E2 to E5 are weaknesses that the review found
      - The protocol models page states what the model leaves out. Those cases rest on the review's simulations and
        the bench.
      - ``reset_core``, ``reset_tx``, ``held_write_wrap``
+   * - E6
+     - The first form of the change raised the frontier from the reads placed in the decision cycle. On the released
+       layout the take is known only late in the cycle, and the patch logic after it missed setup by 325 ps on the
+       placement's estimate.
+     - high
+     - The frontier takes the newest read of the slot placed in the previous cycle, from the registers that hold that
+       slot for the packer. A write at or above the frontier may then have seen the younger reads of that slot
+       placed, two at most, and the count allows for it (from -2).
+     - ``held_write_wrap``; write order model; sign-off setup on the ECO layout
+

@@ -51,29 +51,31 @@ The figures below come from ``make model`` with Rumur v2025.02.02 on four thread
    * - link flush of the RTL
      - ``rqp_flush_rtl.m``
      - liveness
-     - 566,791
-     - 1,623,772
-     - 2 s
-     - error (F5)
+     - 941,768
+     - 2,529,234
+     - 55 s
+     - no error
    * - write order, release 1.1
      - ``rqp_write_order.m``
      - off
-     - 123,294
-     - 1,335,356
-     - 3 s
+     - 297,060
+     - 4,583,572
+     - 10 s
      - no error
    * - write order, release 1.0 rule
      - ``rqp_write_order.m`` with ``FRONTIER`` false
      - off
-     - about 6,000
-     - about 52,000
+     - 5,228 to 9,280
+     - 60,650 to 120,142
      - below 1 s
      - error, as expected (write held with no older read unplaced)
 
 The write-order rows come from ``make model-write-order``, which passes only when the release 1.1 rule has no error
-and the release 1.0 rule fails the exactness invariant. The 1.0 rule's state count varies a little with the threads.
-The whole ``make model`` target took about 245 s on four threads once the write-order model joined it. It fails on the RTL flush model
-until the power-on overlap of the resets is raised to two edges (F5).
+and the release 1.0 rule fails the exactness invariant. The 1.0 rule stops at the first error that one of the threads finds, so
+its figures vary from run to run.
+The whole ``make model`` target took about 245 s on four threads once the write-order model joined it, with the
+layout build running beside it. The RTL flush model failed (F5) until the power-on overlap of the resets was raised
+to two edges, and the row gives the model as it stands.
 
 Message model
 -------------
@@ -700,21 +702,32 @@ Write order model
 -----------------
 
 ``rqp_write_order.m`` follows one channel's write-after-read test at a small width, with read counts of four bits
-(fourteen in the RTL), a queued command's count of two bits (seven), write numbers of four bits (eight), a read queue
-of three and at most three writes held. Each cycle a read or a write may arrive, the scheduler may place one read, a
-pair of reads or the head write slot, and the write limit may change. Reads are placed in order at any time, which
-covers every address match and priority. A command is fetched as soon as the slot queue has room and its count is
-loaded and counted down as in the RTL. The constant ``FRONTIER`` selects the release 1.1 rule (the order frontier,
-then the count) or the release 1.0 rule (the count alone). Ghost state holds, for each write, the number of older
-reads still unplaced. The model asserts that no write command is placed while an older read is unplaced, and states
-as an invariant that a held command has an older read unplaced. After every cycle the counts are shifted so that the
-reads placed and the window head return to zero, which loses nothing because every test is a difference.
+(fourteen in the RTL), a queued command's count of two bits (seven), write numbers of four bits (eight), a read
+queue of three and at most three writes held. Each cycle a read or a write may arrive, the scheduler may place one
+read, a pair of reads or the head write slot, the write limit may change, and the next write command may be fetched
+once the slot queue has room. Reads are placed in order at any time, which covers every address match and priority.
+The fetch is left free because the walk also waits for each write's data, so reads younger than a write can pass it
+before its count is loaded. The count is loaded and counted down as in the RTL. The constant ``FRONTIER`` selects
+the release 1.1 rule (the order frontier, then the count) or the release 1.0 rule (the count alone).
 
-The release 1.0 rule fails the invariant in 15 cycles: three writes are held at a limit of zero, nine reads (more
-than half the count range) pass them, and the second write's command loads a count of reads that never come. This
-is the release 1.0 fault at a small width. The release 1.1 rule passes, and so do runs at five-bit widths and with
-four writes held.
+As in the RTL, the frontier takes the stamp of the newest read of the slot placed in the previous cycle, and only
+when reads were placed in that cycle. A command fetched just after younger reads are placed can therefore miss the
+frontier and load a negative count, which the signed test treats as free. Ghost state holds, for each write, the
+number of older reads still unplaced. The model asserts that no write command is placed while an older read is
+unplaced and that a command's count lies from -2 to the read queue depth. It states as invariants that a held
+command has an older read unplaced and that the frontier lies from one below the window head to the window tail.
+After every cycle the counts are shifted so that the reads placed and the window head return to zero, which loses
+nothing because every test is a difference.
 
-The model leaves out link flushes and resets, writes outside the window, the data slots (one flag for each write)
-and the slot queue's fetch timing. The bench's ``held_write_wrap`` and the review of release 1.1 cover those cases.
+The release 1.0 rule fails the invariant in 14 to 16 cycles. The first write's command is not fetched while about
+ten reads (more than half the count range) pass the writes, and it then loads a count of reads that never come. This
+is the release 1.0 fault at a small width. The release 1.1 rule passes, and so do a run with five-bit read counts
+and write numbers (2,083,972 states, 63 s) and a run with four writes held (4,761,392 states, 165 s). Counts of -1
+and -2 are reached, within the -4 allowed by the RTL assertion ``older_reads_within_queue``. Taking the frontier
+from the slot placed two cycles back fails the count range. Dropping the test of the reads placed in the previous
+cycle lets a write go ahead of an older read in seven cycles, because the entry of the last slot placed then holds a
+younger read.
+
+The model leaves out link flushes and resets, writes outside the window and the data slots (one flag for each
+write). The bench's ``held_write_wrap`` and the review of release 1.1 cover those cases.
 

@@ -215,14 +215,15 @@ read. The scheduler's own holds (credits, and the hold while the oldest read is 
 may pass a waiting write without bound, so a count of reads alone cannot decide this. Each slot stream
 keeps an order frontier, a write number below which no write has an older read unplaced. The frontier is the highest
 record of the reads placed so far, raised to the window's head number whenever that is higher, since every write
-below the head is placed whole. Reads are placed in order and their records never fall, so the newest read placed in
-a cycle gives the frontier its new value. When a command slot is fetched, a write below the frontier (in modulo-256
-arithmetic) loads no older reads. A write at or above the frontier has seen no younger read placed, so every read
-placed so far is older than the write. The difference between the write's record and the count of reads placed is
-then the exact number of its older reads still unplaced, at most the read queue's 64, and it is counted down as reads
-are placed. A read is placed only when no older write waits outside the window, so the frontier lies from one below
-the window's head number (in the cycle the head moves) to its tail number, and both comparisons are exact for any
-number of passing reads.
+below the head is placed whole. Reads are placed in order and their records never fall, so the newest read of a slot
+gives the frontier its new value. The frontier takes it in the cycle after the slot is placed, from the registers
+that hold the slot for the packer, because the decision itself comes too late in the cycle. When a command slot is
+fetched, a write below the frontier (in modulo-256 arithmetic) loads no older reads. A write at or above the
+frontier has seen no younger read placed, except those of the slot placed in the previous cycle. The difference
+between the write's record and the count of reads placed then lies between -2 and the read queue's 64, and above zero
+it is the exact number of the write's older reads still unplaced, which is counted down as reads are placed. A read is placed only when no
+older write waits outside the window, so the frontier lies from one below the window's head number (in the cycle the
+head moves) to its tail number, and both comparisons are exact for any number of passing reads.
 
 Release 1.0 compared the write's record with the count of reads placed alone. A write that 8,193 to 16,383 reads
 passed (or a number in each later band of 16,384) read as waiting for reads that would never come, and the channel's

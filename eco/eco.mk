@@ -77,17 +77,25 @@ $(ECO1)/stamps/patched: $(ECO1)/patch/edits.tcl FORCE
 $(ECO1)/patched/$(DESIGN).odb: $(ECO1)/stamps/patched
 	$(call eco1_step,patched,ECO1_START=$(ECO1)/start/$(DESIGN).odb ECO1_EDITS=$(ECO1)/patch/edits.tcl $(ECO1_RUN) eco/eco1_apply.tcl)
 
-# the changed nets routed, then slew, setup and hold repaired on extracted wires and the repaired nets routed.
-# Stage folders differ from the flow's, whose rules also exist in the sub-makes below under FLOW_OUT=$(ECO1).
-$(ECO1)/stamps/eco1_routed: $(ECO1)/patched/$(DESIGN).odb FORCE
+# Slew, setup and hold repaired on the placement's estimate, the changed nets routed, and the repair run again on
+# extracted wires with its nets routed. Stage folders differ from the flow's, whose rules also exist in the
+# sub-makes below under FLOW_OUT=$(ECO1).
+$(ECO1)/stamps/prerepaired: $(ECO1)/patched/$(DESIGN).odb FORCE
+	$(call eco1_stamp,prerepaired,eco/eco1_repair.tcl $(OPEN_TCL) flow/settings.tcl $(CONSTRAINTS) $<)
+$(ECO1)/prerepaired/$(DESIGN).odb: $(ECO1)/stamps/prerepaired
+	$(call eco1_step,prerepaired,ECO1_START=$(ECO1)/start/$(DESIGN).odb ECO1_STAGE_IN=patched ECO1_STAGE_OUT=prerepaired \
+	  ECO1_PARASITICS=placement $(ECO1_RUN) eco/eco1_repair.tcl)
+
+$(ECO1)/stamps/eco1_routed: $(ECO1)/prerepaired/$(DESIGN).odb FORCE
 	$(call eco1_stamp,routed,$(wildcard eco/route_held*) eco/eco1_reroute.tcl $(OPEN_TCL) flow/settings.tcl $<,$(ECO1_ROUTE))
 $(ECO1)/patch_routed/$(DESIGN).odb: $(ECO1)/stamps/eco1_routed
-	$(call eco1_step,routed,$(call eco1_route,$(ECO1)/patched/$(DESIGN).odb,$(ECO1)/patch_routed))
+	$(call eco1_step,routed,$(call eco1_route,$(ECO1)/prerepaired/$(DESIGN).odb,$(ECO1)/patch_routed))
 
 $(ECO1)/stamps/repaired: $(ECO1)/patch_routed/$(DESIGN).odb FORCE
 	$(call eco1_stamp,repaired,eco/eco1_repair.tcl $(OPEN_TCL) flow/settings.tcl $(CONSTRAINTS) $<)
 $(ECO1)/repaired/$(DESIGN).odb: $(ECO1)/stamps/repaired
-	$(call eco1_step,repaired,ECO1_START=$(ECO1)/start/$(DESIGN).odb $(ECO1_RUN) eco/eco1_repair.tcl)
+	$(call eco1_step,repaired,ECO1_START=$(ECO1)/start/$(DESIGN).odb ECO1_STAGE_IN=patch_routed ECO1_STAGE_OUT=repaired \
+	  ECO1_PARASITICS=extracted $(ECO1_RUN) eco/eco1_repair.tcl)
 
 # the last stage's database goes where the finishing script reads it
 $(ECO1)/stamps/repair_routed: $(ECO1)/repaired/$(DESIGN).odb FORCE
@@ -108,7 +116,8 @@ eco1-own-checks: eco1-final eco1-wiring
 # nets rerouted and layers changed against release 1.0; fails on a change outside the ECO's nets
 eco1-wiring: eco1-final
 	$(call eco1_step,wiring,python3 eco/eco1_layers.py $(ECO1)/start/$(DESIGN).def $(ECO1)/final/$(DESIGN).def \
-	  $(ECO1)/reports/eco1_wiring.txt $(ECO1)/patched/changed_nets.txt $(ECO1)/repaired/changed_nets.txt)
+	  $(ECO1)/reports/eco1_wiring.txt $(ECO1)/patched/changed_nets.txt $(ECO1)/prerepaired/changed_nets.txt \
+	  $(ECO1)/repaired/changed_nets.txt)
 
 # sign-off of release 1.1, the project's own checks with it
 signoff-eco1: eco1-final eco1-views eco1-own-checks $(ECO1_SRC)/design.json
@@ -116,3 +125,12 @@ signoff-eco1: eco1-final eco1-views eco1-own-checks $(ECO1_SRC)/design.json
 
 # bench, four-state simulation and the 1.0 failure of the patched bench
 -include eco/bench.mk
+
+# the README's picture, the pin map and the integration figures from the release 1.1 layout
+.PHONY: eco1-picture eco1-pin-map eco1-integration-figures
+eco1-picture: eco1-final
+	@$(ECO1_MAKE) -o $(ECO1)/final/$(DESIGN).odb layout-picture
+eco1-pin-map: eco1-views
+	@$(ECO1_MAKE) -o $(ECO1)/final/$(DESIGN).odb -o $(ECO1)/views/$(DESIGN)_SS.lib pin-map
+eco1-integration-figures: eco1-final
+	@$(ECO1_MAKE) -o $(ECO1)/final/$(DESIGN).odb integration-figures

@@ -8,6 +8,7 @@ set synth_libs [corner_libs SS $vt_tags]
 foreach lib $synth_libs { read_liberty -lib $lib }
 read_slang --top eco1_delta [file join [file dirname [info script]] eco1_delta.sv]
 hierarchy -check -top eco1_delta
+setattr -set keep 1 t:AO21x1_ASAP7_75t_L
 synth -flatten -top eco1_delta -noabc
 opt_clean -purge
 
@@ -19,8 +20,7 @@ set constraint [open $out/eco1_delta.constr w]
 puts $constraint "set_driving_cell [lindex $synth_driver_cell 0]"
 puts $constraint "set_load $synth_load_ff"
 close $constraint
-# off the slot decision, so mapped for area
-abc -script "+strash; dch -f; amap; topo" {*}$liberty_args {*}$dont_use_args -constr $out/eco1_delta.constr -D $synth_clock_period_ps
+abc -script $synth_abc_script {*}$liberty_args {*}$dont_use_args -constr $out/eco1_delta.constr -D $synth_clock_period_ps
 splitnets -ports
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low

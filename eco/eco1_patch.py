@@ -313,8 +313,14 @@ def register_names(c):
     names["prefetch_number_n"] = [f"data_address[{7 * c + 2 + k}]_reg" if k < 5 else f"{stream}.prefetch_number[{k}]_reg"
                                   for k in range(8)]
     names["flush_n"] = ["g_channel[0].u_read_queue.link_flush_reg"]
-    names["frontier_n"] = [f"{stream}.order_frontier[{k}]_reg" for k in range(8)]
+    names["last_read_head_n"] = [f"{stream}.last_read_head[{k}]_reg" for k in range(2)]
+    names["last_pair_n"] = [f"{stream}.last_pair_reg"]
+    names["reads_placed_n"] = [f"{stream}.placed_after[0]_reg", f"{stream}.placed_after[29]_reg"]
     return names
+
+
+# registers that the patch adds: the patch logic's output and the register's inverted output
+ADDED = {"frontier_next": ("order_frontier", "frontier_n", 8), "placed_before_next": ("placed_before", "placed_before_n", 2)}
 
 
 def patch_with_delta(old, new, library, variables, changed, added, place, delta_v):
@@ -345,21 +351,17 @@ def patch_with_delta(old, new, library, variables, changed, added, place, delta_
         bind = {}
         for port, names in register_names(c).items():
             for bit, name in enumerate(names):
-                if port == "frontier_n":
-                    bind[(port, bit)] = f"eco1_c{c}_frontier_n_{bit}"
-                else:
-                    bind[(port, bit)] = old.instances[name][1]["QN"]
+                bind[(port, bit)] = old.instances[name][1]["QN"]
+        for output, (register, port, width) in ADDED.items():
+            for bit in range(width):
+                bind[(port, bit)] = f"eco1_c{c}_{port}_{bit}"
         bind[("reset_n", 0)] = old.instances[reset_register][1]["QN"]
         pending = [f"{stream}.write_entry_pending[{e}][{k}]_reg" for e in range(3) for k in range(7)]
         for bit, name in enumerate(pending):
             bind[("pending_next_released", bit)] = d_net(name)
         bind[("ready_next_released", 0)] = d_net(f"{stream}.write_ready_reg")
 
-        # reads placed and write taken this cycle, from the next state of their counters
-        placed = [f"{stream}.placed_after[0]_reg", f"{stream}.placed_after[29]_reg"]
-        for bit, name in enumerate(placed):
-            bind[("reads_placed_n", bit)] = old.instances[name][1]["QN"]
-            bind[("reads_placed_next", bit)] = d_net(name)
+        # the write taken this cycle, from the next state of the head
         for bit in range(2):
             bind[("write_head_next", bit)] = d_net(f"{stream}.write_head[{bit}]_reg")
 
@@ -367,8 +369,9 @@ def patch_with_delta(old, new, library, variables, changed, added, place, delta_
         for bit, name in enumerate(pending):
             outputs[("pending_next", bit)] = (name, "D")
         outputs[("ready_next", 0)] = (f"{stream}.write_ready_reg", "D")
-        for bit in range(8):
-            outputs[("frontier_next", bit)] = (f"{stream}.order_frontier[{bit}]_reg", "D")
+        for output, (register, port, width) in ADDED.items():
+            for bit in range(width):
+                outputs[(output, bit)] = (f"{stream}.{register}[{bit}]_reg", "D")
 
         def port_net(net):
             match = re.match(r"^(\w+)(?:\[(\d+)\])?$", net)
@@ -392,10 +395,10 @@ def patch_with_delta(old, new, library, variables, changed, added, place, delta_
             instances.append({"name": prefix + safe(name), "master": master, "pins": connections})
         for key, (register, pin) in outputs.items():
             net = prefix + safe(f"{key[0]}_{key[1]}")
-            if key[0] == "frontier_next":
+            if key[0] in ADDED:
                 clock = old.instances[f"{stream}.write_ready_reg"][1]["CLK"]
                 registers.append({"name": register, "master": new.instances[register][0],
-                                  "pins": {"CLK": clock, "D": net, "QN": f"eco1_c{c}_frontier_n_{key[1]}"}})
+                                  "pins": {"CLK": clock, "D": net, "QN": f"eco1_c{c}_{ADDED[key[0]][1]}_{key[1]}"}})
             else:
                 rewired.append({"instance": register, "pin": pin, "net": net, "released_net": old.instances[register][1][pin]})
 

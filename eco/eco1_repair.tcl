@@ -5,24 +5,33 @@ set repair_setup_margin 0
 set repair_hold_margin 12
 set repair_slew_margin 25
 
-load_repair_session patch_routed
+# before routing on the placement's estimate, after it on extracted wires
+set stage_in $::env(ECO1_STAGE_IN)
+set stage_name $::env(ECO1_STAGE_OUT)
+set parasitics $::env(ECO1_PARASITICS)
+load_repair_session $stage_in
 set ::clock_tree_built 1
 read_constraints flow
 flow_exceptions
 set block [ord::get_db_block]
-set stage_out $out/repaired
+set stage_out $out/$stage_name
 file mkdir $stage_out
 
-# extracted parasitics; the kit has one rule set, so both corners read the same file
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_out/routed.spef
-foreach corner {SS FF} { read_spef -corner $corner $stage_out/routed.spef }
-report_to eco1_repair_before.txt {report_worst_slack -max} {report_tns -max} {report_worst_slack -min} {report_tns -min} \
-  {report_check_types -max_slew -max_capacitance -violators} {report_checks -path_delay max -group_path_count 5} \
-  {report_checks -path_delay min -group_path_count 5}
+if {$parasitics eq "extracted"} {
+  # the kit has one rule set, so both corners read the same file
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $stage_out/routed.spef
+  foreach corner {SS FF} { read_spef -corner $corner $stage_out/routed.spef }
+} else {
+  estimate_parasitics -placement
+}
+report_to ${stage_name}_before.txt {report_worst_slack -max} {report_tns -max} {report_worst_slack -min} {report_tns -min} \
+  {report_check_types -max_slew -max_capacitance -violators} {report_checks -path_delay max -group_path_count 5 -format end} \
+  {report_checks -path_delay min -group_path_count 5 -format end}
 
-# released cells are not touched: only patch cells are sized, and buffers go on their nets
+# Released cells keep their place: sizing keeps each cell's footprint, and every released cell is locked in
+# legalisation. A dont_touch on them would also bar buffers in front of their pins.
 proc cell_state {inst} {
   list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
 }
@@ -34,13 +43,6 @@ set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $::env(ECO1_START)
 foreach inst [[[$start_db getChip] getBlock] getInsts] { dict set start_cells [$inst getName] 1 }
 odb::dbDatabase_destroy $start_db
-set released {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend released $inst
-  }
-}
 
 set cells_before {}
 foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_state $inst] }
@@ -51,12 +53,26 @@ foreach net [$block getNets] {
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin
-repair_timing -setup -setup_margin $repair_setup_margin -skip_buffer_removal -max_utilization $max_utilization
-repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin -max_utilization $max_utilization
+if {$parasitics eq "extracted"} { global_route -start_incremental }
+repair_design -slew_margin $repair_slew_margin -match_cell_footprint
+repair_timing -setup -setup_margin $repair_setup_margin -skip_buffer_removal -match_cell_footprint \
+  -max_utilization $max_utilization
+repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin -match_cell_footprint \
+  -max_utilization $max_utilization
 global_connect
-foreach inst $released { $inst setDoNotTouch 0 }
+
+# a released cell that repair resized to another width takes its old master back, since it must not move
+set restored_masters 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name] || ![dict exists $cells_before $name]} continue
+  set old_master [[ord::get_db] findMaster [lindex [dict get $cells_before $name] 0]]
+  if {[$inst getMaster] ne $old_master && [[$inst getMaster] getWidth] != [$old_master getWidth]} {
+    $inst swapMaster $old_master
+    incr restored_masters
+  }
+}
+if {$parasitics eq "extracted"} { global_route -end_incremental }
 
 # new and resized patch cells are legalised around the locked rest
 set touched 0
@@ -68,7 +84,7 @@ set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+  if {[dict exists $start_cells $name] || ([dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst])} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -105,12 +121,15 @@ dict for {name net} $changed {
 close $report
 set added 0
 foreach inst [$block getInsts] { if {![dict exists $cells_before [$inst getName]]} { incr added } }
-set report [open $stage_out/repaired.txt w]
+set report [open $stage_out/$stage_name.txt w]
 puts $report "cells added by repair: $added"
 puts $report "cells added or sized by repair: $touched"
+puts $report "released cells set back to their own width: $restored_masters"
 puts $report "fill cells removed for legalisation: $moved_fill"
 puts $report "nets to route again: [dict size $changed]"
 close $report
-puts [exec cat $stage_out/repaired.txt]
+puts [exec cat $stage_out/$stage_name.txt]
 
+report_to ${stage_name}_after.txt {report_worst_slack -max} {report_tns -max} {report_worst_slack -min} {report_tns -min} \
+  {report_check_types -max_slew -max_capacitance -violators}
 write_db $stage_out/$design_name.odb

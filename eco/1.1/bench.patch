@@ -75,7 +75,7 @@
      model = new(core_period, tx_period, 64'(seed));
      model.trace_flits = trace;
      started = 1;
-@@ -1453,6 +1462,283 @@
+@@ -1453,6 +1462,321 @@
      wait_drained();
    endtask
  
@@ -106,10 +106,12 @@
 +    end
 +    expect_delivered(1, reads + 10000, writes, "10,000 reads past two held writes");
 +
-+    // Both writes must arrive within 40 core cycles of the raised limit taking effect, with no request after it.
++    // Both writes must arrive within 26 core cycles of the raised limit taking effect, with no request after it.
 +    // Their ten slots are placed one a cycle, the flit commits three cycles after its last grant and starts on the
-+    // lanes about five cycles later, and its last beat follows three clk_tx cycles on: about 23 cycles in all.
-+    bound = 40;
++    // lanes about five cycles later, and its last beat follows three clk_tx cycles on: 23 cycles in all, as measured.
++    // The bound leaves three cycles for the clk_tx phase at the raise and no more, because a second write that waits
++    // one needless cycle at the head of the empty write queue misses the first write's flit and takes 30.
++    bound = 26;
 +    set_limit(1, 16, 32, 64);
 +    wait_sent();
 +    raised = model.limit_history[1][$].time_set;
@@ -327,8 +329,42 @@
 +    check_registers();
 +  endtask
 +
++  // Channel 2, once quiet: 200 writes with no read, then a read held at a read limit of zero and a write behind it.
++  // Every write below the window's head is placed, so the frontier must follow the head to the new write's number.
++  // A frontier left at the last read's stamp would sit 200 numbers back, which reads as 56 ahead modulo 256 and
++  // frees the write past the read. The release is the read and the write, 6 slots, bound 35 as in phase 2.
++  task automatic long_write_run();
++    int reads;
++    int writes;
++    reads = model.current.channel[2].cursor.next_read;
++    writes = model.current.channel[2].cursor.next_write;
++    for (int i = 0; i < 200; i++)
++      submit(2, write_packet(fresh_address()));
++    wait_channel_sent(2, 3000);
++    wait_delivered(2, reads, writes + 200, 400);
++    expect_delivered(2, reads, writes + 200, "200 writes with no read");
++
++    set_limit_now(2, 0, 0, 64);
++    submit(2, read_packet(fresh_address()));
++    submit(2, write_packet(fresh_address()));
++    wait_channel_sent(2);
++    wait_core(40);
++    set_limit_now(2, 0, 32, 64);
++    wait_core(100);
++    expect_delivered(2, reads, writes + 200, "write behind a read held at a read limit of zero after 200 writes");
++    if (model.errors != 0)
++      return;
++
++    set_limit_now(2, 16, 32, 64);
++    expect_writes_within(2, writes + 201, 1, 35, "write behind the read released after 200 writes");
++    if (model.errors != 0)
++      return;
++    wait_channel_drained(2);
++    check_registers();
++  endtask
++
 +  // The later phases hold writes on channels 1, 2 and 3 at once, so that their passing reads share the link, and
-+  // release them one channel at a time. With +phase=n only phase n runs.
++  // release them one channel at a time. Phase 5 follows on channel 2. With +phase=n only phase n runs.
 +  task automatic run_held_write_wrap();
 +    if ($value$plusargs("phase=%d", held_phase))
 +      ;
@@ -354,12 +390,14 @@
 +      number_wrap_release();
 +    if (model.errors == 0 && held_phase inside {0, 4})
 +      window_full_release();
++    if (model.errors == 0 && held_phase inside {0, 5})
++      long_write_run();
 +  endtask
 +
    task automatic run_backpressure();
      // every port fills its write buffer once and its read queue once; channel 0 fills behind held credits
      // with two requests placed, so that its port stays open for the configuration packets that release it
-@@ -1746,7 +2032,24 @@
+@@ -1746,7 +2070,24 @@
      check_registers();
    endtask
  
@@ -384,7 +422,7 @@
      write_percent = random.range(50, 90);
      collide_percent = random.range(5, 40);
      framing_percent = 3;
-@@ -1808,7 +2111,6 @@
+@@ -1808,7 +2149,6 @@
      wait_drained(8000);
      model.check_drained();
      check_registers();
@@ -392,7 +430,7 @@
    endtask
  
    initial begin
-@@ -1823,6 +2125,7 @@
+@@ -1823,6 +2163,7 @@
        "config": run_config();
        "backpressure": run_backpressure();
        "passing_reads": run_passing_reads();

@@ -10,6 +10,7 @@ const
   NUMBERS: 1 << NUMBER_BITS;
   READ_DEPTH: 3;
   MAX_WRITES: 3;
+  PAIR: 2;
 
   -- false gives the 1.0 test, on the difference of the read counts alone
   FRONTIER: true;
@@ -35,8 +36,14 @@ var
   head_number: Number;
   write_record: array [WriteIndex] of ReadCount;
 
-  -- write slot queue
+  -- Frontier and the slot placed in the previous cycle. The RTL reads that
+  -- stamp from the read entry the cycle after the take, and the entry cannot
+  -- be written again before then, so the model keeps the stamp itself.
   frontier: Number;
+  placed_last: boolean;
+  last_stamp: Number;
+
+  -- write slot queue
   command_queued: boolean;
   command_pending: Pending;
   command_held: boolean;
@@ -97,6 +104,11 @@ begin
   return command_queued & !data_left;
 end;
 
+function fetch_ready(): boolean;
+begin
+  return !command_queued & (data_left ? 1 : 0) < held_writes();
+end;
+
 function write_candidate(): boolean;
 begin
   return data_left | (command_at_head() & !command_held & limit_open);
@@ -113,6 +125,8 @@ startstate "reset"
     older_reads[i] := 0;
   end;
   frontier := 0;
+  placed_last := false;
+  last_stamp := 0;
   command_queued := false;
   command_pending := 0;
   command_held := false;
@@ -122,23 +136,25 @@ end;
 
 -- one clk_core cycle
 -- Read eligibility is left free, which covers every address match and the
--- scheduler's choices. The command is fetched as soon as the slot queue has
--- room, as the walk does, and only the scheduler delays it.
+-- scheduler's choices. The command fetch is free too once the slot queue has
+-- room, because the walk also waits for the write's data to complete. A late
+-- fetch lets reads younger than the write pass before its count is loaded.
 
-ruleset arrival: Arrival; take: Take; toggle_limit: boolean do
+ruleset arrival: Arrival; take: Take; toggle_limit: boolean; fetch_now: boolean do
 rule "clock"
   (arrival != READ_ARRIVAL | queued_reads() < READ_DEPTH)
   & (arrival != WRITE_ARRIVAL | held_writes() < MAX_WRITES)
   & (take != TAKE_READ | queued_reads() >= 1)
   & (take != TAKE_PAIR | queued_reads() >= 2)
   & (take != TAKE_WRITE | write_candidate())
+  & (!fetch_now | fetch_ready())
 ==>
 var
-  placed: 0..2;
+  placed: 0..PAIR;
+  newest: Number;
   kept: Number;
   next_frontier: Number;
   index: 0..1;
-  fetch: boolean;
   free: boolean;
   start: ReadCount;
   leave: boolean;
@@ -150,17 +166,17 @@ begin
     placed := 0;
   end;
 
-  -- frontier from the registered head and the newest read placed
+  -- frontier from the registered head and the slot placed last cycle
   kept := latest(head_number, frontier);
   next_frontier := kept;
-  if placed > 0 then
-    next_frontier := latest(read_stamp[placed - 1], kept);
+  if placed_last then
+    next_frontier := latest(last_stamp, kept);
   end;
+  newest := placed > 0 ? read_stamp[placed - 1] : 0;
 
   -- write slots
   leave := false;
   index := data_left ? 1 : 0;
-  fetch := !command_queued & index < held_writes();
   if take = TAKE_WRITE then
     if data_left then
       leave := true;
@@ -180,11 +196,11 @@ begin
   end;
 
   -- count of a command fetched this cycle
-  if fetch then
+  if fetch_now then
     start := read_difference(write_record[index], reads_placed);
     free := FRONTIER & below((head_number + index) % NUMBERS, frontier);
     if FRONTIER & !free then
-      assert signed_reads(start) >= 0 & start <= READ_DEPTH "older reads beyond the read queue";
+      assert signed_reads(start) >= -PAIR & signed_reads(start) <= READ_DEPTH "start count outside its range";
     end;
     command_queued := true;
     command_held := !free & signed_reads(start) > placed;
@@ -209,7 +225,11 @@ begin
     end;
     reads_placed := (reads_placed + placed) % READ_COUNTS;
   end;
-  if FRONTIER then frontier := next_frontier; end;
+  if FRONTIER then
+    frontier := next_frontier;
+    placed_last := placed > 0;
+    last_stamp := placed_last ? newest : 0;
+  end;
 
   -- last data slot placed, write leaves the window
   if leave then
@@ -253,7 +273,10 @@ begin
       write_record[i] := read_difference(write_record[i], reads_placed);
     end;
   end;
-  if FRONTIER then frontier := number_difference(frontier, head_number); end;
+  if FRONTIER then
+    frontier := number_difference(frontier, head_number);
+    if placed_last then last_stamp := number_difference(last_stamp, head_number); end;
+  end;
   reads_taken := queued_reads();
   reads_placed := 0;
   writes_taken := held_writes();
@@ -264,6 +287,6 @@ end;
 invariant "write held only while an older read is unplaced"
   command_at_head() & command_held -> older_reads[0] > 0;
 
-invariant "frontier stays near the head"
-  !FRONTIER | (number_difference(frontier, head_number) <= MAX_WRITES
-               | number_difference(head_number, frontier) <= 1);
+invariant "frontier within the window"
+  !FRONTIER | (number_difference(frontier, head_number) <= held_writes()
+               | number_difference(head_number, frontier) = 1);
