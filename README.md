@@ -6,26 +6,54 @@ them per channel in 24 two-port register-file macros, schedules them into 16-byt
 credits, packs them into 256-byte flits and sends each flit as four 64-byte beats on 32 lanes of 16 bits at 750 MHz
 (`clk_tx`), with the forwarded clocks `fwd_a` and `fwd_b`. It is one flat block on ASAP7 with an L-shaped outline.
 
-![final layout of run r17](doc/layout.png)
+![final layout of release 1.0, run r17](doc/layout.png)
 
-The final database of run r17 (the same layout as r16), drawn by `make layout-picture`: standard cells in grey, the
-24 register-file macros in green, the notch hatched at the lower right, and the pins on the left, top and notch
-edges, with wires, the supply mesh, taps and fill left out.
+The final database of release 1.0 (run r17, the same layout as r16), drawn by `make layout-picture`: standard cells
+in grey, the 24 register-file macros in green, the notch hatched at the lower right, and the pins on the left, top
+and notch edges, with wires, the supply mesh, taps and fill left out. `make eco1-picture` draws release 1.1's.
 
 The specification is in `doc/` (reStructuredText): `specification.rst` (units, pipeline, clocking, floorplan, spare
 cells, ECO stage, power), `interface.rst` (ports, formats, registers, ordering and reset behaviour),
 `integration.rst` (what chip integration needs), `pin_map.rst` (generated from the hand-off LEF),
 `design_review.rst` and `protocol_models.rst`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout built by the scripts and RTL of commit c9a3c4b (RTL frozen at 6528612), signed off by
-run r16 and rebuilt from a fresh clone by run r17 (`runs/r16_closure.rst`, `runs/r17_release.rst`). `signoff run signoff/drumlin_rqp.toml
---release` on that layout gave `SIGNOFF PASS drumlin_rqp: 29 passed` (lock and record compared; frozen, antenna,
-rebuilt, levels and faults not applicable), and the project's own pending rows did not stop it.
+Release 1.1 is a functional ECO on release 1.0's final database. In release 1.0 a write that 8,193 to 16,383 reads
+of its channel passed while it waited (or a number in each later band of 16,384) loaded a wrapped count of older
+reads and waited for reads that never came, which stopped the channel's writes. In release 1.1 a write's command
+slot waits while an older read of its channel is unplaced, and for no other read, however many reads pass it, by
+the slot stream's order frontier (specification, "Order stamps"; interface, "Slot order"). The RTL freeze holds:
+the RTL and bench changes are the patches `eco/1.1/design.patch` and `eco/1.1/bench.patch`, which `make eco1-src`
+applies to a copy in `build/eco1/src`, and `make signoff` still builds and signs off release 1.0 as it was.
 
-The hand-off package is built by `make handoff RUN=<run>` into `build/handoff/`, with a manifest of each file's
-size, SHA-256, commit and run. None of its views is committed.
+The layout is patched, not rebuilt. `make eco1` takes release 1.0's final database as it stands, synthesizes the
+patched RTL with the released synthesis script, and finds by simulation the 88 registers whose next state changed and
+the 40 that are new. The change goes in as patch logic on the released nets (976 gates, 79 of them taken
+from the spare cells, and 40 flip-flops on the nearest registers' clock nets), which is checked register by register
+against the resynthesized netlist before any edit. Sign-off's equivalence check is to prove it on the layout. New cells are
+legalised with every released cell locked. Slew, setup and hold are repaired on the placement's estimate, and again
+on extracted wires after routing. The wires of the other nets were to be held by routing the changed nets in a
+scratch session where every other net is a special net (`ECO1_ROUTE=held`), but that route did not converge on this
+block, so the stage fell back to routing every signal net again in detail as release 1.0's ECO stage does
+(`ECO1_ROUTE=whole`, the default). `runs/r19_eco1.rst` records both.
+
+**Release 1.1 is not signed off yet.** Run r19 (`runs/r19_eco1.rst`) patched, legalised and routed the released
+database with 0 router violations and 0 antenna violations, and the RTL side passed: `signoff run
+signoff/drumlin_rqp_eco1.toml --only lock,design,bench,coverage,mutants` gave PASS for all five on the patched RTL
+(bench 16 of 16 items, mutants 28 of 30 and 20 of 20, the same two survivors as release 1.0, none in the new logic).
+On the routed layout the flow's two-corner session read setup at -14.8 ps (a frontier register of channel 3) and
+-5.8 ps (`read_ready` of channel 0) and hold at +15.3 ps, and the post-route repair crashed in the timer
+(`Signal 11` in `sta::Search::arrivalsChanged` after `repair_design`). The finishing stage on the routed database did
+not end within 15 minutes and was stopped. The layout figures, the sign-off run of the ECO configuration, the
+release run, the 1.1 hand-off package and the rebuild from a fresh clone are therefore still to come.
+
+The hand-off package of release 1.1 is built by `make handoff RUN=<run>` into `build/handoff/`, and that of release
+1.0 by `make handoff-1.0`. Its SDC for `func` and `shift` is standalone: it sources only the `budget.tcl` beside it,
+whose own `at_mean_arrival` takes the reference register that the sign-off command chose on the released layout for
+each mode and corner, once the session sets `rqp_corner` (integration notes, "Hand-off views"). The read-back loads
+the netlist, Liberty, SPEF and each packaged SDC in a plain session and compares every port's slack with the
+project's SDC, which the flow and sign-off use unchanged.
 
 | view | file in `build/handoff/` |
 |---|---|
@@ -41,17 +69,17 @@ size, SHA-256, commit and run. None of its views is committed.
 
 ## Targets and results
 
-Figures come from run r16 (`runs/r16_closure.rst`): the layout of the scripts of commit c9a3c4b and the RTL of
-commit 6528612, its whole recorded `signoff run` and the project's own checks on it. Run r17 rebuilt the same
-layout from a fresh clone (byte-identical DEF and netlist, and sign-off's record check passing 22 of 22). Every figure that depends on the macros' timing or power rests on their
-typical-only view and is an estimate.
+Release 1.1 has no layout figures yet (see above), so the table below is release 1.0's, from run r16
+(`runs/r16_closure.rst`), with the two bench figures that the patched RTL gives. Every figure that depends on the
+macros' timing or power rests on their typical-only view and is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| full flits under write-heavy traffic | at most 4.0 transmit cycles per flit | 4.000 | bench `workload`, r16 |
-| uncontended read, ingress register to lane pins | at most 16 core cycles | 10 | bench `idle_read`, r16 |
-| setup slack, func, SS / TT / FF | at least 0 (SS no worse than r15's +20.1 ps) | +23.1 / +212.1 / +316.7 ps | r16, sign-off slack |
-| hold slack, func and shift, SS / TT / FF | at least +10 ps (margin for flat timing of the die) | +27.9 / +20.2 / +15.4 ps | r16, sign-off slack |
+| full flits under write-heavy traffic | at most 4.0 transmit cycles per flit | 4.000 | bench `workload` on the 1.1 RTL, r19 (4.000 in r16) |
+| uncontended read, ingress register to lane pins | at most 16 core cycles | 10 | bench `idle_read` on the 1.1 RTL, r19 (10 in r16) |
+| held writes behind 10,000 passing reads | placed (release 1.0 hangs) | both placed 23 core cycles after the limit is raised | bench `held_write_wrap`, r19 |
+| setup slack, func, SS / TT / FF | at least 0 | +23.1 / +212.1 / +316.7 ps | r16, sign-off slack |
+| hold slack, func and shift, SS / TT / FF | at least +10 ps | +27.9 / +20.2 / +15.4 ps | r16, sign-off slack |
 | shift mode, setup SS | at least 0 | +845.5 ps | r16, sign-off slack |
 | clock skew per domain (registers), SS | at most 80 ps | clk_core 38.9, clk_tx 14.0 ps | r16, `scripts/clock_report.tcl` |
 | insertion delay, SS | at most 350 ps | clk_core 224.2, clk_tx 289.8 ps | r16, `scripts/clock_report.tcl` |
@@ -61,53 +89,67 @@ typical-only view and is an estimate.
 | lane lag behind the forwarded clock, SS / FF | 110 to 803 ps | 279.3 to 360.8 / 162.0 to 200.1 ps | r16, `scripts/lane_window.tcl` |
 | SLVT cells | at most 25% | 0% | r16, `scripts/slvt_share.tcl` |
 | die area, fixed outline | at most 29,600 um2 | 29,524.8 um2 (171.936 x 171.720 um) | r16, sign-off goals |
-| utilization of the L core | 52% at the start | 52.0% at the floorplan; 60.9% of the L core at the end (53.0% of the core's rectangle, sign-off) | r16 |
-| signal layers | M1 to M7 | M2 to M7 used, 0 router violations | r16, sign-off routing |
 | static IR drop per rail | at most 3% | VDD 2.67%, VSS 2.39% | r16, sign-off ir |
 | power, workload at TT | none set | 197.6 mW (176.6 mW of it the macros' Liberty figures) | r16, sign-off power |
-| cells | about 48,000 | 47,891 synthesized (WINDOW_DEPTH 8), 61,212 placed with 490 spare cells | r16, sign-off size and placement |
+| cells | about 48,000 | 47,891 synthesized, 61,212 placed with 490 spare cells | r16, sign-off size and placement |
 | DRC, LVS | clean | pass, pass | r16, sign-off decks |
 | coverage of lines and branches | at least 90% | 98.7%, 98.8% | r16, sign-off coverage |
-| mutants caught, drawn and control | at least 85%, 70% | 28 of 30, 20 of 20 | r16, sign-off mutants |
+| mutants caught, drawn and control | at least 85%, 70% | 28 of 30, 20 of 20 (the same on the 1.1 RTL, r19) | r16 and r19, sign-off mutants |
+
+## Release 1.0
+
+Release 1.0 is the layout built by the scripts and RTL of commit c9a3c4b (RTL frozen at 6528612), signed off by
+run r16 and rebuilt from a fresh clone by run r17 (`runs/r16_closure.rst`, `runs/r17_release.rst`). `signoff run
+signoff/drumlin_rqp.toml --release` on that layout gave `SIGNOFF PASS drumlin_rqp: 29 passed`. Its figures are in
+`runs/signoff.csv` and its targets table in `runs/r16_closure.rst`. At the start of run r19, `make signoff` rebuilt it
+once more from the frozen scripts and gave `SIGNOFF PASS drumlin_rqp: 29 passed` with the record check passing 22
+of 22 items. Its sign-off configuration now takes the design-specific part from `signoff/drumlin_rqp.design.toml`,
+which release 1.1's configuration includes too.
 
 ## Status
 
-The design is **signed off**: the whole `signoff run signoff/drumlin_rqp.toml --record` on the layout of run r16
-gave `SIGNOFF PASS drumlin_rqp: 28 passed` (frozen, antenna, rebuilt, levels, faults and record not applicable),
-and its figures are in `runs/signoff.csv`. `make signoff` in a fresh clone of commit 34adad3 with an empty build folder (run r17)
-rebuilt the same layout and gave SIGNOFF PASS with the record check passing, and `make handoff RUN=r17` there
-built, read back and listed the package (`runs/r17_release.rst`). `.ci/run` passed whole (5 passed, 0 failed) in a
-fresh clone of commit 34adad3 with an empty HOME.
+Release 1.0 is **signed off** (see above). Release 1.1 is **not signed off**: its RTL, bench, model and review are
+done and pass, its ECO layout is routed, and its sign-off run is still to come (see "Release 1.1").
 
-**RTL freeze** is declared at commit 6528612, and **the layout scripts freeze** at release 1.0. A later change to
-the released block is an ECO: a script on the released database, with any RTL or test change as a patch in `eco/`
-that `make` applies to a copy, under its own sign-off configuration with the same limits.
+**RTL freeze** is declared at commit 6528612, and **the layout scripts freeze** at release 1.0. A change to the
+released block is an ECO: a script on the released database, with any RTL or test change as a patch in `eco/` that
+`make` applies to a copy, under its own sign-off configuration with the same limits. Release 1.1 is the first.
 
 Closed: the specification and review table, the protocol models, the full-size RTL with its independent testbench,
 the constraints by mode, the flow from synthesis to GDS with a fixed outline, scan, clock trees, port buffers, 70
 spare groups and a post-route ECO stage, the hand-off package with its manifest and read-back, the integration notes
 with a generated pin map, and the project's own checks (lane window, clocks, SLVT and utilization, scan shift,
-four-state simulation, floorplan and spare cells), which `make signoff` runs.
+four-state simulation, floorplan and spare cells). For release 1.1: the order-frontier patch with its bench run and
+model, the fresh review (design review E1 to E6), the ECO stages on the released database, and the standalone
+hand-off SDC.
 
-Open: no sign-off check is open. The project's own pending rows (`signoff/pending`) are:
-- `write_after_read_limit`: a write that more than 8,191 reads pass while it waits is held until the 14-bit read
-  count comes round again.
-- `lane_lag_aim`: the lane lag at SS starts at 279.3 ps, inside the PHY's window of 110 to 803 ps but below the
-  plan's aim of 320 ps; the lag at FF (from 162.0 ps) is above its aim of 155 ps, which is the margin the SS aim
-  stands for.
+Open:
+- Release 1.1's layout: the post-route repair of -14.8 ps of setup (flow view), the finishing stage, `make
+  signoff-eco1` with the `[frozen]` table, `--release`, the 1.1 hand-off package and the fresh-clone rebuild.
+- The held-wire route of the changed nets did not converge (`runs/r19_eco1.rst`); the ECO routes every signal net
+  again.
+- The project's own pending row `lane_lag_aim`: the lane lag at SS starts at 279.3 ps, inside the PHY's window of
+  110 to 803 ps but below the plan's aim of 320 ps. The row `write_after_read_limit` is gone with release 1.1's RTL.
 
 Known weaknesses:
-- The ECO stage routes every signal net again in detail, because the installed detailed router does not take over
-  routed wires (two incremental attempts gave 1.86 million violations). A later metal-only change on the released
-  database cannot use it as it is, and needs the wires of the other nets held by other means.
+- The ECO reroutes every signal net, because neither the installed detailed router's incremental mode (release 1.0)
+  nor the held-wire method (release 1.1) routed the changed nets clean with the other wires kept. A metal-only
+  change on the released database still needs other means to hold wires.
+- The patch logic of release 1.1 is written on the released nets (`eco/eco1_delta.sv`) rather than copied as whole
+  fan-in cones from the resynthesized netlist, which would have added 2,066 gates and swept 753. It is checked by
+  simulation against the resynthesized netlist register by register; the formal proof is sign-off's `equiv`, not
+  run yet on the ECO layout.
+- The 40 new flip-flops of release 1.1 are not on the scan chains.
 - The flow repairs with both corners in one session, where the port budgets' reference arrival is not sign-off's,
-  so its view of input paths differs from sign-off's by tens of ps; the hold repair's setup margin of 25 ps covers
-  that.
-- The `clk_core` register skew rose from 31.9 to 38.9 ps with the moved clock leaves (limit 80 ps).
-- In the write window, the match of a write entering straight from ingress (`direct_match`) can never be true, and
-  direct entry reaches the same edge as entry by refill for four-beat writes, so two mutants there survive with no
-  effect at the ports. The logic is kept under the RTL freeze.
-- The packaged SDC sources the sign-off command's `sdc.tcl` by its installed path.
+  so its view of input paths differs from sign-off's by tens of ps.
+- In the write window, the match of a write entering straight from ingress (`direct_match`) can never be true, so two
+  mutants there survive with no effect at the ports. The logic is kept under the RTL freeze.
+- Of seven hand-made mutants of the new logic, the one that takes a read pair's first stamp survives, and is argued
+  equivalent (its frontier is lower only where the count already frees the write), not proved.
+- The packaged SDC picks its reference register by the name of the SDC file and by `rqp_corner`, so the files must
+  keep their names.
+- After a transmit reset the bench's drain wait does not wait for writes that the model marks as possibly lost; the
+  new phases wait for them themselves. The bench is kept under the freeze.
 - Flat timing of the die was not run: the hold margin of 10 ps rests on the 4 to 6 ps that `signoff help closing`
   reports for other blocks.
 
@@ -123,12 +165,18 @@ Known weaknesses:
 | `make routed`, `make eco`, `make final`, `make views` | scan, clock trees, routing, the post-route ECO, GDS and the views |
 | `make own-checks` | lane window, clock trees, SLVT share and utilization, scan shift on the final layout |
 | `make signoff` | the whole flow from a clean checkout, then `signoff` and the project's own checks |
-| `make handoff RUN=<run>` | the hand-off package with its manifest, read back |
+| `make eco1-src`, `make bench-eco1`, `make xcheck-eco1` | release 1.1's patched copy, its bench and four-state simulation |
+| `make bench-eco1-base` | the new run on the release 1.0 RTL, which must fail |
+| `make model-write-order` | the write order model: the 1.1 rule passes and the 1.0 rule fails (needs `rumur`) |
+| `make eco1`, `make eco1-final`, `make eco1-views`, `make eco1-own-checks` | release 1.1's ECO stages, GDS, views and own checks |
+| `make signoff-eco1` | all of release 1.1 from a clean checkout, then `signoff` on its configuration |
+| `make handoff RUN=<run>`, `make handoff-1.0 RUN=<run>` | the hand-off package of release 1.1 or 1.0, with its manifest, read back |
 | `make pin-map RUN=<run>`, `make integration-figures` | the pin map page and the clock figures of the integration notes |
-| `make layout-picture` | the layout picture above, from the final database |
+| `make eco1-picture` | the layout picture above, from release 1.1's final database |
 | `bash .ci/run` | what CI runs on every landing |
 
-Stages write their databases under `build/flow/<stage>/` and rerun only when the content of their inputs changes.
+Stages write their databases under `build/flow/<stage>/` (release 1.1: `build/eco1/<stage>/`) and rerun only when
+the content of their inputs changes.
 Thread counts are pinned by `THREADS` and `BACKEND_THREADS` (both 8 by default, as in runs r16 and r17), because
 placement and routing repeat exactly only at a fixed count.
 
