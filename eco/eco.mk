@@ -80,11 +80,14 @@ $(ECO1)/patched/$(DESIGN).odb: $(ECO1)/stamps/patched
 # Slew, setup and hold repaired on the placement's estimate, the changed nets routed, and the repair run again on
 # extracted wires with its nets routed. Stage folders differ from the flow's, whose rules also exist in the
 # sub-makes below under FLOW_OUT=$(ECO1).
+# Before routing, the whole route's form estimates every net from a global route, with the released wires removed;
+# the held route keeps them and estimates from the placement.
+ECO1_PRE_PARASITICS = $(if $(filter held,$(ECO1_ROUTE)),placement,global)
 $(ECO1)/stamps/prerepaired: $(ECO1)/patched/$(DESIGN).odb FORCE
-	$(call eco1_stamp,prerepaired,eco/eco1_repair.tcl $(OPEN_TCL) flow/settings.tcl $(CONSTRAINTS) $<)
+	$(call eco1_stamp,prerepaired,eco/eco1_repair.tcl $(OPEN_TCL) flow/settings.tcl $(CONSTRAINTS) $<,$(ECO1_PRE_PARASITICS))
 $(ECO1)/prerepaired/$(DESIGN).odb: $(ECO1)/stamps/prerepaired
 	$(call eco1_step,prerepaired,ECO1_START=$(ECO1)/start/$(DESIGN).odb ECO1_STAGE_IN=patched ECO1_STAGE_OUT=prerepaired \
-	  ECO1_PARASITICS=placement $(ECO1_RUN) eco/eco1_repair.tcl)
+	  ECO1_PARASITICS=$(ECO1_PRE_PARASITICS) $(ECO1_RUN) eco/eco1_repair.tcl)
 
 $(ECO1)/stamps/eco1_routed: $(ECO1)/prerepaired/$(DESIGN).odb FORCE
 	$(call eco1_stamp,routed,$(wildcard eco/route_held*) eco/eco1_reroute.tcl $(OPEN_TCL) flow/settings.tcl $<,$(ECO1_ROUTE))
@@ -113,15 +116,25 @@ eco1-views: eco1-final
 eco1-own-checks: eco1-final eco1-wiring
 	@$(ECO1_MAKE) -o $(ECO1)/final/$(DESIGN).odb own-checks
 
-# nets rerouted and layers changed against release 1.0; fails on a change outside the ECO's nets
+# nets rerouted and layers changed against release 1.0; fails on a changed net left without wires, and with the
+# held route on a change outside the ECO's nets
 eco1-wiring: eco1-final
-	$(call eco1_step,wiring,python3 eco/eco1_layers.py $(ECO1)/start/$(DESIGN).def $(ECO1)/final/$(DESIGN).def \
+	$(call eco1_step,wiring,python3 eco/eco1_layers.py $(if $(filter held,$(ECO1_ROUTE)),,--whole) \
+	  $(ECO1)/start/$(DESIGN).def $(ECO1)/final/$(DESIGN).def \
 	  $(ECO1)/reports/eco1_wiring.txt $(ECO1)/patched/changed_nets.txt $(ECO1)/prerepaired/changed_nets.txt \
 	  $(ECO1)/repaired/changed_nets.txt)
 
-# sign-off of release 1.1, the project's own checks with it
+# sign-off of release 1.1, the project's own checks with it, then release 1.1's targets against release 1.0
 signoff-eco1: eco1-final eco1-views eco1-own-checks $(ECO1_SRC)/design.json
 	signoff run signoff/drumlin_rqp_eco1.toml --out $(BUILD)/signoff/drumlin_rqp_eco1
+	python3 eco/eco1_targets.py check eco/1.0_figures.csv $(BUILD)/signoff/drumlin_rqp_eco1/report.json \
+	  $(ECO1)/reports $(ECO1)/reports/eco1_targets.txt
+
+# release 1.0's figures for that comparison (eco/1.0_figures.csv, committed), from its sign-off run and own checks
+.PHONY: eco1-reference
+eco1-reference:
+	cd $(ROOT) && python3 eco/eco1_targets.py reference eco/1.0_figures.csv $(patsubst $(ROOT)/%,%,$(BUILD)/signoff/drumlin_rqp/report.json \
+	  $(FLOW_OUT)/reports)
 
 # bench, four-state simulation and the 1.0 failure of the patched bench
 -include eco/bench.mk
