@@ -113,8 +113,9 @@ eco1-final: $(ECO1)/repair_routed/$(DESIGN).odb
 	@$(ECO1_MAKE) -o $(ECO1)/eco/$(DESIGN).odb final
 eco1-views: eco1-final
 	@$(ECO1_MAKE) -o $(ECO1)/final/$(DESIGN).odb views
-eco1-own-checks: eco1-final eco1-wiring
-	@$(ECO1_MAKE) -o $(ECO1)/final/$(DESIGN).odb own-checks
+eco1-own-checks: eco1-final eco1-wiring $(ECO1_SRC)/design.json
+	@$(ECO1_MAKE) -o $(ECO1)/final/$(DESIGN).odb SCAN_SIM_SCRIPT=$(patsubst $(ROOT)/%,%,$(ECO1_SRC))/tests/scan/run_scan_shift.sh \
+	  own-checks
 
 # nets rerouted and layers changed against release 1.0; fails on a changed net left without wires, and with the
 # held route on a change outside the ECO's nets

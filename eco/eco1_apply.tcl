@@ -118,12 +118,17 @@ detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# each new register on the clock net of the nearest register of its channel
+# Each new register goes on the clock net of the nearest register of its channel that hangs on the same tree as
+# the leaf the patch gave it: the ungated register tree of clk_core. Run r20's first layout took the nearest register
+# of any tree, put 15 new registers behind the write slots' clock gates, and failed equivalence and gate simulation.
 set clocked 0
 foreach inst $new_cells {
   set clock [$inst findITerm CLK]
   if {$clock eq "NULL"} continue
   if {![regexp {^(g_channel\\?\[\d+\\?\]\.u_slot_stream)\.} [$inst getName] -> stream]} { error "eco1: [$inst getName] in no channel" }
+  if {[$clock getNet] eq "NULL" || ![regexp {^clknet_leaf_\d+_(.+)$} [[$clock getNet] getName] -> tree]} {
+    error "eco1: [$inst getName] is not on a leaf net of a register tree"
+  }
   lassign [$inst getLocation] x y
   set best ""
   set best_distance 1e18
@@ -131,10 +136,12 @@ foreach inst $new_cells {
     set other_clock [$other findITerm CLK]
     if {$other eq $inst || $other_clock eq "NULL" || [$other_clock getNet] eq "NULL"} continue
     if {[string first "$stream." [$other getName]] != 0 || [lsearch -exact $new_cells $other] >= 0} continue
+    if {![string match "clknet_leaf_*_$tree" [[$other_clock getNet] getName]]} continue
     lassign [$other getLocation] ox oy
     set distance [expr {abs($ox - $x) + abs($oy - $y)}]
     if {$distance < $best_distance} { set best_distance $distance; set best $other }
   }
+  if {$best eq ""} { error "eco1: no register of $stream on the tree $tree" }
   $clock disconnect
   $clock connect [[$best findITerm CLK] getNet]
   incr clocked

@@ -2,8 +2,9 @@ source [file join [file dirname [info script]] .. flow open.tcl]
 
 # margins of the repair on the patched layout. Sign-off read setup 4 ps better than the flow's session on release
 # 1.0 (+23.1 against +19.1 ps), and its bar is +15 ps at SS: the repair on extracted wires aims at +12 ps, and the
-# one before routing at +10 ps on the global route's estimate, which reads slower than the routed wires.
-set repair_setup_margin 10
+# one before routing at +20 ps on the global route's estimate, which read the worst patch path 4 ps slow in run
+# r20 (+10.2 ps after that repair, +6.5 ps once routed).
+set repair_setup_margin 20
 set repair_hold_margin 12
 set repair_slew_margin 25
 
@@ -79,15 +80,28 @@ if {$parasitics ne "placement"} { global_route -start_incremental }
 # timing update after repair_design had buffered nets. With clock reconvergence pessimism removal off for the slew
 # and setup repair it did not; setup is then judged without that credit, which can only add margin. Hold repair
 # needs the credit, and runs with it back on.
+# On extracted wires the repair runs only where the routed layout misses a margin or a limit, since every repair
+# there costs a new route.
 set crpr_off [expr {$parasitics eq "extracted"}]
-if {$crpr_off} { set ::sta_crpr_enabled 0 }
-repair_design -slew_margin $repair_slew_margin -match_cell_footprint
-repair_timing -setup -setup_margin $repair_setup_margin -skip_buffer_removal -match_cell_footprint \
-  -max_utilization $max_utilization
-if {$crpr_off} { set ::sta_crpr_enabled 1 }
-repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin -match_cell_footprint \
-  -max_utilization $max_utilization
-global_connect
+set repair_needed 1
+if {$parasitics eq "extracted"} {
+  set worst_setup [sta::worst_slack -max]
+  set worst_hold [sta::worst_slack -min]
+  set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set repair_needed [expr {$worst_setup < $repair_setup_margin || $worst_hold < $repair_hold_margin || $limit_violations > 0}]
+  puts "eco1: extracted setup $worst_setup, hold $worst_hold, slew and capacitance violations $limit_violations:\
+    [expr {$repair_needed ? "repair" : "no repair needed"}]"
+}
+if {$repair_needed} {
+  if {$crpr_off} { set ::sta_crpr_enabled 0 }
+  repair_design -slew_margin $repair_slew_margin -match_cell_footprint
+  repair_timing -setup -setup_margin $repair_setup_margin -skip_buffer_removal -match_cell_footprint \
+    -max_utilization $max_utilization
+  if {$crpr_off} { set ::sta_crpr_enabled 1 }
+  repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin -match_cell_footprint \
+    -max_utilization $max_utilization
+  global_connect
+}
 
 # A released cell must not move. One that repair resized to another width keeps its new size on extracted wires
 # where the new cell, at the same origin, stays in its row and overlaps no released cell (fill is out, and patch

@@ -4,6 +4,8 @@ BACKEND_SETTINGS := checks
 VIEW_CORNERS := SS TT FF
 SIGNOFF_CORNERS := SS FF
 SCAN_SIM_STAGE ?= final
+# the scan-shift test; release 1.1 runs its patched copy (eco/eco.mk)
+SCAN_SIM_SCRIPT ?= tests/scan/run_scan_shift.sh
 
 .PHONY: scan cts routed eco final gds views lane-report clock-report slvt-report scan-sim own-checks
 
@@ -75,7 +77,7 @@ slvt-report: $(FLOW_OUT)/final/$(DESIGN).odb
 	$(call run,slvt_share,STAGE=final $(BACKEND_RUN) scripts/slvt_share.tcl)
 
 scan-sim: $(FLOW_OUT)/$(SCAN_SIM_STAGE)/$(DESIGN).odb
-	$(call run,scan_sim,tests/scan/run_scan_shift.sh $(FLOW_OUT)/$(SCAN_SIM_STAGE)/$(DESIGN).v \
+	$(call run,scan_sim,$(SCAN_SIM_SCRIPT) $(FLOW_OUT)/$(SCAN_SIM_STAGE)/$(DESIGN).v \
 	  $(FLOW_OUT)/reports/scan_chain_order.txt $(FLOW_OUT)/scan_sim)
 
 own-checks: lane-report clock-report slvt-report scan-sim

@@ -14,5 +14,3 @@ gds = "$eco/final/drumlin_rqp.gds"
 [frozen]
 start = "$eco/start/drumlin_rqp.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER*"]
-reason = "the patch adds cells in the free sites of the released rows, where fill cells stood; fill is placed again around them, and no other released cell moves"
