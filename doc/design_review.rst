@@ -129,7 +129,8 @@ from the queue macro, a link flush, a reset of either domain, the 32-write limit
 changes during traffic with 8,192 and 8,193 passing reads, a read pair placed in the cycle a command loads, and write
 numbers wrapping at 256. Each case was also simulated on the patched RTL with a monitor that compared every loaded
 count with the true number of older unplaced reads. No case showed a fault of the change. E1 is the release 1.0
-fault that the change removes, and E2 to E5 are weaknesses that the review found.
+fault that the change removes, and E2 to E5 are weaknesses that the review found. E6 to E8 came from the layout
+of the change: E6 and E7 from its timing and its sign-off, E8 from its scan.
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +186,19 @@ fault that the change removes, and E2 to E5 are weaknesses that the review found
        placed, two at most, and the count allows for it (from -2).
      - ``held_write_wrap``; write order model; sign-off setup on the ECO layout
 
+   * - E7
+     - The ECO put each new register on the clock net of the nearest released register of its channel. For 15 of
+       the 40 that register sat behind a write slot's clock gate, so the new register held its value whenever the
+       slot's gate was closed. Sign-off's equivalence check found exactly those 15 next states different from the
+       resynthesized netlist, and gate simulation placed a write's command before an older read in every test.
+     - high
+     - A new register takes the clock net of the nearest register on the same tree as the leaf that the patch named,
+       the ungated register tree of ``clk_core`` (``eco/eco1_apply.tcl``).
+     - sign-off ``equiv`` and ``gatesim`` on the ECO layout
+   * - E8
+     - The 40 new registers are plain flip-flops, and the patch leaves the released scan chains as they are (their
+       order is part of the hand-off), so the new registers sit on no chain: shift patterns neither load nor read
+       them.
+     - low
+     - None in release 1.1; listed as open. A later layout can stitch them into the chain of their channel.
+     - scan-shift test on the ECO layout (the chains, without these registers)

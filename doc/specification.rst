@@ -503,6 +503,21 @@ ECO's database.
 In run r16 the stage added 29 buffers for slew and 1,237 hold cells (1,266 cells), routed again with no violation,
 and sign-off read hold slack of +27.9, +20.2 and +15.4 ps at SS, TT and FF and setup slack of +23.1 ps at SS.
 
+Functional ECO of release 1.1
+-----------------------------
+
+Release 1.1 patches release 1.0's final database (``eco/eco.mk``). The patch logic is placed on the released nets
+with every released cell locked; each new register takes a leaf of the ungated ``clk_core`` register tree. Before
+routing, every released wire is removed and slew, setup (20 ps margin) and hold (12 ps) are repaired on a global
+route's estimate. Every signal net, clock nets included, is then routed again in detail, since routing the changed
+nets with the other wires held did not converge on this block. On extracted wires the repair runs again only where
+setup (12 ps), hold (12 ps) or a slew or capacitance limit is missed, with clock reconvergence pessimism removal off
+for its slew and setup steps (the installed timer crashed with it on), and is followed by another full route. A
+released cell that this repair resizes keeps its new size only where it fits at its own origin. In run r20 sign-off
+read setup +24.9 ps at SS and hold +13.1 ps at FF, and kept release 1.0's clock and lane figures in the project's
+own reports; its own clock skew and the port skew of ``clk_tx`` moved by 2.3 and 5.1 ps with the rerouted clock
+wires.
+
 Power
 -----
 

@@ -6,11 +6,12 @@ them per channel in 24 two-port register-file macros, schedules them into 16-byt
 credits, packs them into 256-byte flits and sends each flit as four 64-byte beats on 32 lanes of 16 bits at 750 MHz
 (`clk_tx`), with the forwarded clocks `fwd_a` and `fwd_b`. It is one flat block on ASAP7 with an L-shaped outline.
 
-![final layout of release 1.0, run r17](doc/layout.png)
+![final layout of release 1.1, run r20](doc/layout.png)
 
-The final database of release 1.0 (run r17, the same layout as r16), drawn by `make layout-picture`: standard cells
-in grey, the 24 register-file macros in green, the notch hatched at the lower right, and the pins on the left, top
-and notch edges, with wires, the supply mesh, taps and fill left out. `make eco1-picture` draws release 1.1's.
+The final database of release 1.1 (run r20), drawn by `make eco1-picture`: standard cells in grey, the 24
+register-file macros in green, the notch hatched at the lower right, and the pins on the left, top and notch edges,
+with wires, the supply mesh, taps and fill left out. Release 1.1 keeps every released cell in place, so release
+1.0's picture (`make layout-picture`, run r17) differs only by the patch's 1,005 cells in the free sites.
 
 The specification is in `doc/` (reStructuredText): `specification.rst` (units, pipeline, clocking, floorplan, spare
 cells, ECO stage, power), `interface.rst` (ports, formats, registers, ordering and reset behaviour),
@@ -29,24 +30,28 @@ applies to a copy in `build/eco1/src`, and `make signoff` still builds and signs
 
 The layout is patched, not rebuilt. `make eco1` takes release 1.0's final database as it stands, synthesizes the
 patched RTL with the released synthesis script, and finds by simulation the 88 registers whose next state changed and
-the 40 that are new. The change goes in as patch logic on the released nets (976 gates, 79 of them taken
-from the spare cells, and 40 flip-flops on the nearest registers' clock nets), which is checked register by register
-against the resynthesized netlist before any edit. Sign-off's equivalence check is to prove it on the layout. New cells are
-legalised with every released cell locked. Slew, setup and hold are repaired on the placement's estimate, and again
-on extracted wires after routing. The wires of the other nets were to be held by routing the changed nets in a
-scratch session where every other net is a special net (`ECO1_ROUTE=held`), but that route did not converge on this
-block, so the stage fell back to routing every signal net again in detail as release 1.0's ECO stage does
-(`ECO1_ROUTE=whole`, the default). `runs/r19_eco1.rst` records both.
+the 40 that are new. The change goes in as patch logic on the released nets (976 gates, 79 of them taken from the
+spare cells, and 40 flip-flops on the ungated `clk_core` register tree), which is checked register by register
+against the resynthesized netlist before any edit; sign-off's equivalence check proves the layout against that
+netlist. New cells are legalised with every released cell locked. Slew, setup and hold are repaired on a global
+route's estimate before routing, and again on extracted wires after it where a margin is missed. The wires of the
+other nets were to be held by routing the changed nets in a scratch session where every other net is a special net
+(`ECO1_ROUTE=held`), but that route did not converge on this block, so the stage falls back to routing every signal
+net again in detail as release 1.0's ECO stage does (`ECO1_ROUTE=whole`, the default). `runs/r19_eco1.rst` records
+both, and `runs/r20_eco1_layout.rst` the layout that was signed off.
 
-**Release 1.1 is not signed off yet.** Run r19 (`runs/r19_eco1.rst`) patched, legalised and routed the released
-database with 0 router violations and 0 antenna violations, and the RTL side passed: `signoff run
-signoff/drumlin_rqp_eco1.toml --only lock,design,bench,coverage,mutants` gave PASS for all five on the patched RTL
-(bench 16 of 16 items, mutants 28 of 30 and 20 of 20, the same two survivors as release 1.0, none in the new logic).
-On the routed layout the flow's two-corner session read setup at -14.8 ps (a frontier register of channel 3) and
--5.8 ps (`read_ready` of channel 0) and hold at +15.3 ps, and the post-route repair crashed in the timer
-(`Signal 11` in `sta::Search::arrivalsChanged` after `repair_design`). The finishing stage on the routed database did
-not end within 15 minutes and was stopped. The layout figures, the sign-off run of the ECO configuration, the
-release run, the 1.1 hand-off package and the rebuild from a fresh clone are therefore still to come.
+**Release 1.1 is signed off** on the layout of run r20 (`runs/r20_eco1_layout.rst`, scripts of commit e3b5188):
+`signoff run signoff/drumlin_rqp_eco1.toml` gave `SIGNOFF PASS drumlin_rqp_eco1: 29 passed; not applicable:
+antenna, rebuilt, levels, faults, record` (the record check wrote the first figures of this configuration to
+`runs/signoff.csv`). Its equivalence check proves the layout against the resynthesized patched RTL, and its
+`[frozen]` check keeps release 1.0's ports, pins, pin order, outline and placement: 1,005 cells added, 0 removed,
+13 resized in place, 0 moved, 47,477 nets rerouted, on M1 to M7. Four of release 1.1's own targets are missed, all
+of them clock figures that sign-off reads and the project's own clock report does not: sign-off's clock skew is
+60.2 ps against release 1.0's 57.9 ps (+2.3 ps) and the port skew of `clk_tx` is 22.9 ps against 17.7 ps at SS
+(+5.1 ps, and alike at TT and FF), against a bar of 2 ps (`make signoff-eco1` runs `eco/eco1_targets.py` after
+sign-off and fails on them). The cause is the fallback route, which routes the clock nets again with every other
+net; the project's own clock and lane reports, on the flow's extraction, give release 1.0's figures to 0.1 ps. The
+`--release` run and the fresh-clone run r21 are described in their records with how far they came.
 
 The hand-off package of release 1.1 is built by `make handoff RUN=<run>` into `build/handoff/`, and that of release
 1.0 by `make handoff-1.0`. Its SDC for `func` and `shift` is standalone: it sources only the `budget.tcl` beside it,
@@ -69,32 +74,33 @@ project's SDC, which the flow and sign-off use unchanged.
 
 ## Targets and results
 
-Release 1.1 has no layout figures yet (see above), so the table below is release 1.0's, from run r16
-(`runs/r16_closure.rst`), with the two bench figures that the patched RTL gives. Every figure that depends on the
-macros' timing or power rests on their typical-only view and is an estimate.
+Release 1.1, run r20 (sign-off of `signoff/drumlin_rqp_eco1.toml` and the project's own checks on the ECO layout;
+bench figures from that sign-off's bench on the patched RTL). Release 1.0's figures (run r16) are in brackets. Every
+figure that depends on the macros' timing or power rests on their typical-only view and is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| full flits under write-heavy traffic | at most 4.0 transmit cycles per flit | 4.000 | bench `workload` on the 1.1 RTL, r19 (4.000 in r16) |
-| uncontended read, ingress register to lane pins | at most 16 core cycles | 10 | bench `idle_read` on the 1.1 RTL, r19 (10 in r16) |
+| full flits under write-heavy traffic | at most 4.0 transmit cycles per flit | 4.000 (4.000) | r20, sign-off bench `workload` |
+| uncontended read, ingress register to lane pins | at most 16 core cycles | 10 (10) | r20, sign-off bench `idle_read` |
 | held writes behind 10,000 passing reads | placed (release 1.0 hangs) | both placed 23 core cycles after the limit is raised | bench `held_write_wrap`, r19 |
-| setup slack, func, SS / TT / FF | at least 0 | +23.1 / +212.1 / +316.7 ps | r16, sign-off slack |
-| hold slack, func and shift, SS / TT / FF | at least +10 ps | +27.9 / +20.2 / +15.4 ps | r16, sign-off slack |
-| shift mode, setup SS | at least 0 | +845.5 ps | r16, sign-off slack |
-| clock skew per domain (registers), SS | at most 80 ps | clk_core 38.9, clk_tx 14.0 ps | r16, `scripts/clock_report.tcl` |
-| insertion delay, SS | at most 350 ps | clk_core 224.2, clk_tx 289.8 ps | r16, `scripts/clock_report.tcl` |
-| port registers from their domain's mean arrival, SS | within 5% of the period | clk_core 32.1 of 55.6, clk_tx 17.7 of 66.7 ps | r16, sign-off clocks |
-| lane bits and valid at the pins, SS / FF | within 60 ps | 11.2 / 6.2 ps | r16, `scripts/lane_window.tcl` |
-| group's 16 lanes, SS / FF | within 120 ps | 14.2 / 7.9 ps | r16, `scripts/lane_window.tcl` |
-| lane lag behind the forwarded clock, SS / FF | 110 to 803 ps | 279.3 to 360.8 / 162.0 to 200.1 ps | r16, `scripts/lane_window.tcl` |
-| SLVT cells | at most 25% | 0% | r16, `scripts/slvt_share.tcl` |
-| die area, fixed outline | at most 29,600 um2 | 29,524.8 um2 (171.936 x 171.720 um) | r16, sign-off goals |
-| static IR drop per rail | at most 3% | VDD 2.67%, VSS 2.39% | r16, sign-off ir |
-| power, workload at TT | none set | 197.6 mW (176.6 mW of it the macros' Liberty figures) | r16, sign-off power |
-| cells | about 48,000 | 47,891 synthesized, 61,212 placed with 490 spare cells | r16, sign-off size and placement |
-| DRC, LVS | clean | pass, pass | r16, sign-off decks |
-| coverage of lines and branches | at least 90% | 98.7%, 98.8% | r16, sign-off coverage |
-| mutants caught, drawn and control | at least 85%, 70% | 28 of 30, 20 of 20 (the same on the 1.1 RTL, r19) | r16 and r19, sign-off mutants |
+| setup slack, func, SS / TT / FF | at least 0; release 1.1: +15 ps at SS, TT and FF no worse than 1.0 | +24.9 / +224.9 / +326.1 ps (+23.1 / +212.1 / +316.7) | r20, sign-off slack |
+| hold slack, func and shift, SS / TT / FF | at least +10 ps | +27.3 / +21.1 / +13.1 ps (+27.9 / +20.2 / +15.4) | r20, sign-off slack |
+| shift mode, setup SS | at least 0 | +850.7 ps (+845.5) | r20, sign-off slack |
+| clock skew per domain (registers), SS | at most 80 ps; release 1.1: within 2 ps of 1.0 | clk_core 38.9, clk_tx 14.0 ps (the same); sign-off's clock skew 60.2 ps (57.9), **missed by 0.3 ps** | r20, `scripts/clock_report.tcl` and sign-off clocks |
+| insertion delay, SS | at most 350 ps; release 1.1: within 2 ps of 1.0 | clk_core 224.2, clk_tx 289.8 ps (the same) | r20, `scripts/clock_report.tcl` |
+| port registers from their domain's mean arrival, SS | within 5% of the period; release 1.1: within 2 ps of 1.0 | clk_core 30.4 of 55.6 (32.1), clk_tx 22.9 of 66.7 ps (17.7), **clk_tx missed by 3.1 ps** | r20, sign-off clocks |
+| lane bits and valid at the pins, SS / FF | within 60 ps; release 1.1: within 2 ps of 1.0 | 11.2 / 6.2 ps (the same) | r20, `scripts/lane_window.tcl` |
+| group's 16 lanes, SS / FF | within 120 ps | 14.2 / 7.9 ps (the same) | r20, `scripts/lane_window.tcl` |
+| lane lag behind the forwarded clock, SS / FF | 110 to 803 ps | 279.3 to 360.8 / 162.0 to 200.1 ps (the same) | r20, `scripts/lane_window.tcl` |
+| SLVT cells | at most 25% | 0% | r20, `scripts/slvt_share.tcl` |
+| die area, fixed outline | at most 29,600 um2 | 29,524.8 um2 (171.936 x 171.720 um) | r20, sign-off goals |
+| static IR drop per rail | at most 3% | 2.67% (2.67%) | r20, sign-off ir |
+| power, workload at TT | none set | 197.7 mW (197.6) | r20, sign-off power |
+| cells | about 48,000 | 48,414 synthesized (47,891), 62,217 placed (61,212) | r20, sign-off size and placement |
+| ECO change against release 1.0 | released cells kept in place | 1,005 cells added, 0 removed, 13 resized, 0 moved; 47,477 nets rerouted on M1 to M7 | r20, sign-off frozen and `eco/eco1_layers.py` |
+| DRC, LVS | clean | pass, pass | r20, sign-off decks |
+| coverage of lines and branches | at least 90% | 98.7%, 98.8% | r20, sign-off coverage |
+| mutants caught, drawn and control | at least 85%, 70% | 28 of 30, 20 of 20 (the same) | r20, sign-off mutants |
 
 ## Release 1.0
 
@@ -108,8 +114,8 @@ which release 1.1's configuration includes too.
 
 ## Status
 
-Release 1.0 is **signed off** (see above). Release 1.1 is **not signed off**: its RTL, bench, model and review are
-done and pass, its ECO layout is routed, and its sign-off run is still to come (see "Release 1.1").
+Release 1.0 is **signed off** (see above). Release 1.1 is **signed off** by run r20 with four of its own clock
+targets missed (see "Release 1.1"); its `--release` run and its fresh-clone run are not complete.
 
 **RTL freeze** is declared at commit 6528612, and **the layout scripts freeze** at release 1.0. A change to the
 released block is an ECO: a script on the released database, with any RTL or test change as a patch in `eco/` that
@@ -120,12 +126,15 @@ the constraints by mode, the flow from synthesis to GDS with a fixed outline, sc
 spare groups and a post-route ECO stage, the hand-off package with its manifest and read-back, the integration notes
 with a generated pin map, and the project's own checks (lane window, clocks, SLVT and utilization, scan shift,
 four-state simulation, floorplan and spare cells). For release 1.1: the order-frontier patch with its bench run and
-model, the fresh review (design review E1 to E6), the ECO stages on the released database, and the standalone
-hand-off SDC.
+model, the fresh review (design review E1 to E8), the ECO stages on the released database, the ECO layout's
+sign-off (run r20), and the standalone hand-off SDC.
 
 Open:
-- Release 1.1's layout: the post-route repair of -14.8 ps of setup (flow view), the finishing stage, `make
-  signoff-eco1` with the `[frozen]` table, `--release`, the 1.1 hand-off package and the fresh-clone rebuild.
+- Release 1.1's clock targets against release 1.0: sign-off's clock skew (+2.3 ps) and the port skew of `clk_tx`
+  (+5.1 ps at SS, TT and FF) miss the bar of 2 ps. The fallback route routes the clock nets again; keeping their
+  wires is the next attempt. One attempt so far.
+- `signoff run signoff/drumlin_rqp_eco1.toml --release` and the fresh-clone run r21 (`make signoff-eco1`, `make
+  handoff`) had not ended when this status was written; their records say how far they came.
 - The held-wire route of the changed nets did not converge (`runs/r19_eco1.rst`); the ECO routes every signal net
   again.
 - The project's own pending row `lane_lag_aim`: the lane lag at SS starts at 279.3 ps, inside the PHY's window of
@@ -137,9 +146,11 @@ Known weaknesses:
   change on the released database still needs other means to hold wires.
 - The patch logic of release 1.1 is written on the released nets (`eco/eco1_delta.sv`) rather than copied as whole
   fan-in cones from the resynthesized netlist, which would have added 2,066 gates and swept 753. It is checked by
-  simulation against the resynthesized netlist register by register; the formal proof is sign-off's `equiv`, not
-  run yet on the ECO layout.
-- The 40 new flip-flops of release 1.1 are not on the scan chains.
+  simulation against the resynthesized netlist register by register, and sign-off's `equiv` proves the ECO layout
+  against that netlist (run r20).
+- The 40 new flip-flops of release 1.1 are not on the scan chains (design review E8).
+- The ECO's repair on extracted wires runs with clock reconvergence pessimism removal off for its slew and setup
+  steps, because the installed timer crashed after `repair_design` otherwise (run r20).
 - The flow repairs with both corners in one session, where the port budgets' reference arrival is not sign-off's,
   so its view of input paths differs from sign-off's by tens of ps.
 - In the write window, the match of a write entering straight from ingress (`direct_match`) can never be true, so two
@@ -169,7 +180,8 @@ Known weaknesses:
 | `make bench-eco1-base` | the new run on the release 1.0 RTL, which must fail |
 | `make model-write-order` | the write order model: the 1.1 rule passes and the 1.0 rule fails (needs `rumur`) |
 | `make eco1`, `make eco1-final`, `make eco1-views`, `make eco1-own-checks` | release 1.1's ECO stages, GDS, views and own checks |
-| `make signoff-eco1` | all of release 1.1 from a clean checkout, then `signoff` on its configuration |
+| `make signoff-eco1` | all of release 1.1 from a clean checkout, then `signoff` on its configuration and release 1.1's targets against release 1.0 (`eco/eco1_targets.py`) |
+| `make eco1-wiring`, `make eco1-reference` | release 1.1's wiring against release 1.0; release 1.0's figures for the targets (`eco/1.0_figures.csv`, generated) |
 | `make handoff RUN=<run>`, `make handoff-1.0 RUN=<run>` | the hand-off package of release 1.1 or 1.0, with its manifest, read back |
 | `make pin-map RUN=<run>`, `make integration-figures` | the pin map page and the clock figures of the integration notes |
 | `make eco1-picture` | the layout picture above, from release 1.1's final database |
