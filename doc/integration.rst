@@ -125,9 +125,11 @@ late), so the chip must take that mean as the block's clock latency when it time
 rising-edge arrivals measured from the port on the final database with extracted parasitics, one corner a session,
 under the functional constraints with their derates. They include the constraints' ``BUFx2`` driver on each clock
 port and their 6 fF load on ``fwd_a`` and ``fwd_b``. ``make integration-figures`` writes them with
-``scripts/integration_figures.tcl`` into ``build/flow/reports/integration_figures_<corner>.txt``.
+``scripts/integration_figures.tcl`` into ``build/flow/reports/integration_figures_<corner>.txt``. For release
+1.1, ``make eco1-integration-figures`` writes them into ``build/eco1/reports/``; release 1.0's (run r16) differ only
+at TT for ``clk_core``, by 0.1 ps (135.2 and 146.8).
 
-.. list-table:: Clock arrivals, run r16 (ps)
+.. list-table:: Clock arrivals, release 1.1, run r20 (ps)
    :header-rows: 1
 
    * - figure
@@ -136,11 +138,11 @@ port and their 6 fF load on ``fwd_a`` and ``fwd_b``. ``make integration-figures`
      - FF
    * - ``clk_core``, mean arrival for the budgets
      - 185.1
-     - 135.2
+     - 135.1
      - 106.9
    * - ``clk_core``, late arrival, min / mean / max
      - 185.3 / 202.3 / 224.2
-     - 136.6 / 146.8 / 161.4
+     - 136.6 / 146.7 / 161.4
      - 107.0 / 115.4 / 126.1
    * - ``clk_tx``, mean arrival for the budgets
      - 261.7

@@ -18,12 +18,41 @@ stage, the finishing stage, the views and the own checks, with release 1.0's sta
 (``edits.tcl``), its resynthesized netlist, its databases before and after the first route, and its final
 database, DEF and netlist are byte-identical to run r20's.
 
-``make signoff-eco1`` then ran in the clone, from its own checkout's configuration, whose ``runs/signoff.csv`` does
-not yet hold run r20's record. Its result is given below where it ended before this record was written.
+``make signoff-eco1`` then ran in the clone (2,193 s, beside the release run below). Every check but one passed;
+the record check could not compare, because the clone's checkout (e3b5188) held no figures for this configuration
+yet, since run r20 wrote them afterwards::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for drumlin_rqp_eco1: run once with --record, and commit it
+   SIGNOFF FAIL drumlin_rqp_eco1 (not signed off): 28 passed; failed: record; not applicable: lock, antenna,
+   rebuilt, levels, faults
+
+Its 20 recorded figures are the same as run r20's, digit for digit (setup_slack_ns 0.0249, hold_slack_ns
+0.013069, cell_area_um2 8658.7, wire_length_um 4.3016e+05, power_mw 197.7, synth_cells 48414, timed_endpoints
+41656, the bench figures). After ``git pull`` to commit fbb479c, which holds run r20's record, ``--only record``
+alone could not compare ("the checks that ran gave no figure"); a whole run with the record in place did not fit in
+this session, so the fresh-clone sign-off stays open on its record check. The lock check was not applicable in the
+clone, which has no locked copy beside it.
+
+``make handoff RUN=r21`` then built release 1.1's package in the clone in 516 s (the checkout was pulled to
+fbb479c while it ran, so the manifest names that tree; that commit changes no input of the package)::
+
+   handoff: drumlin_rqp.gds opens, top cell drumlin_rqp, 148 cells
+   handoff: packaged SDC agrees with the project's within 0.5 ps in func, shift at SS, TT, FF
+   handoff: drumlin_rqp.lef loads, 1502 signal pins as the netlist's ports
+   handoff: drumlin_rqp_SS.lib loads, cell drumlin_rqp
+   handoff: /var/cache/.../build/handoff/MANIFEST.txt, 16 files, run r21, tree fbb479c
+
+The LEF's SHA-256 (``9f3ce163...``) is release 1.0's, so the pin map of ``doc/pin_map.rst`` still holds.
 
 Release run
 -----------
 
 ``signoff run signoff/drumlin_rqp_eco1.toml --release --out build/signoff/drumlin_rqp_eco1_release`` ran on run
-r20's layout in the project's own build folder. Its result is given below where it ended before this record was
-written.
+r20's layout in the project's build folder, beside the clone's run. When this record was written (1,231 s in) every
+check that had ended had passed, the clocks and timing-audit checks had not ended, and no verdict had been given.
+The session's end stopped it, so release 1.1 has no ``--release`` verdict yet.

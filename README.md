@@ -40,7 +40,7 @@ other nets were to be held by routing the changed nets in a scratch session wher
 net again in detail as release 1.0's ECO stage does (`ECO1_ROUTE=whole`, the default). `runs/r19_eco1.rst` records
 both, and `runs/r20_eco1_layout.rst` the layout that was signed off.
 
-**Release 1.1 is signed off** on the layout of run r20 (`runs/r20_eco1_layout.rst`, scripts of commit e3b5188):
+**Release 1.1 gives SIGNOFF PASS** on the layout of run r20 (`runs/r20_eco1_layout.rst`, scripts of commit e3b5188):
 `signoff run signoff/drumlin_rqp_eco1.toml` gave `SIGNOFF PASS drumlin_rqp_eco1: 29 passed; not applicable:
 antenna, rebuilt, levels, faults, record` (the record check wrote the first figures of this configuration to
 `runs/signoff.csv`). Its equivalence check proves the layout against the resynthesized patched RTL, and its
@@ -51,7 +51,8 @@ of them clock figures that sign-off reads and the project's own clock report doe
 (+5.1 ps, and alike at TT and FF), against a bar of 2 ps (`make signoff-eco1` runs `eco/eco1_targets.py` after
 sign-off and fails on them). The cause is the fallback route, which routes the clock nets again with every other
 net; the project's own clock and lane reports, on the flow's extraction, give release 1.0's figures to 0.1 ps. The
-`--release` run and the fresh-clone run r21 are described in their records with how far they came.
+`--release` run had no verdict when work stopped, and the fresh clone's sign-off (run r21,
+`runs/r21_eco1_clone.rst`) passed every check but the record check, which its checkout could not yet hold.
 
 The hand-off package of release 1.1 is built by `make handoff RUN=<run>` into `build/handoff/`, and that of release
 1.0 by `make handoff-1.0`. Its SDC for `func` and `shift` is standalone: it sources only the `budget.tcl` beside it,
@@ -114,8 +115,8 @@ which release 1.1's configuration includes too.
 
 ## Status
 
-Release 1.0 is **signed off** (see above). Release 1.1 is **signed off** by run r20 with four of its own clock
-targets missed (see "Release 1.1"); its `--release` run and its fresh-clone run are not complete.
+Release 1.0 is **signed off** (see above). Release 1.1 gives SIGNOFF PASS in run r20 with four of its own clock
+targets missed (see "Release 1.1"); its `--release` verdict and a passing fresh-clone sign-off are still to come.
 
 **RTL freeze** is declared at commit 6528612, and **the layout scripts freeze** at release 1.0. A change to the
 released block is an ECO: a script on the released database, with any RTL or test change as a patch in `eco/` that
@@ -133,8 +134,11 @@ Open:
 - Release 1.1's clock targets against release 1.0: sign-off's clock skew (+2.3 ps) and the port skew of `clk_tx`
   (+5.1 ps at SS, TT and FF) miss the bar of 2 ps. The fallback route routes the clock nets again; keeping their
   wires is the next attempt. One attempt so far.
-- `signoff run signoff/drumlin_rqp_eco1.toml --release` and the fresh-clone run r21 (`make signoff-eco1`, `make
-  handoff`) had not ended when this status was written; their records say how far they came.
+- `signoff run signoff/drumlin_rqp_eco1.toml --release` had not ended when work stopped: no verdict (run r21's
+  record).
+- The fresh clone (run r21) rebuilt release 1.0 and the ECO byte-identically and built the 1.1 hand-off package,
+  but its sign-off failed its record check alone (28 passed), since its checkout predated run r20's record; a
+  whole run with the record in place is still to do.
 - The held-wire route of the changed nets did not converge (`runs/r19_eco1.rst`); the ECO routes every signal net
   again.
 - The project's own pending row `lane_lag_aim`: the lane lag at SS starts at 279.3 ps, inside the PHY's window of
