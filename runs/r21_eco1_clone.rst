@@ -53,6 +53,9 @@ Release run
 -----------
 
 ``signoff run signoff/drumlin_rqp_eco1.toml --release --out build/signoff/drumlin_rqp_eco1_release`` ran on run
-r20's layout in the project's build folder, beside the clone's run. When this record was written (1,231 s in) every
-check that had ended had passed, the clocks and timing-audit checks had not ended, and no verdict had been given.
-The session's end stopped it, so release 1.1 has no ``--release`` verdict yet.
+r20's layout in the project's build folder, beside the clone's run, in 1,553 s, with the lock compared and the
+record compared against run r20's figures::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS drumlin_rqp_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults

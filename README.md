@@ -50,8 +50,9 @@ of them clock figures that sign-off reads and the project's own clock report doe
 60.2 ps against release 1.0's 57.9 ps (+2.3 ps) and the port skew of `clk_tx` is 22.9 ps against 17.7 ps at SS
 (+5.1 ps, and alike at TT and FF), against a bar of 2 ps (`make signoff-eco1` runs `eco/eco1_targets.py` after
 sign-off and fails on them). The cause is the fallback route, which routes the clock nets again with every other
-net; the project's own clock and lane reports, on the flow's extraction, give release 1.0's figures to 0.1 ps. The
-`--release` run had no verdict when work stopped, and the fresh clone's sign-off (run r21,
+net; the project's own clock and lane reports, on the flow's extraction, give release 1.0's figures to 0.1 ps. `signoff
+run signoff/drumlin_rqp_eco1.toml --release` then gave `SIGNOFF PASS drumlin_rqp_eco1: 30 passed` with the lock
+and the record compared (`runs/r21_eco1_clone.rst`). The fresh clone's sign-off (run r21,
 `runs/r21_eco1_clone.rst`) passed every check but the record check, which its checkout could not yet hold.
 
 The hand-off package of release 1.1 is built by `make handoff RUN=<run>` into `build/handoff/`, and that of release
@@ -116,7 +117,7 @@ which release 1.1's configuration includes too.
 ## Status
 
 Release 1.0 is **signed off** (see above). Release 1.1 gives SIGNOFF PASS in run r20 with four of its own clock
-targets missed (see "Release 1.1"); its `--release` verdict and a passing fresh-clone sign-off are still to come.
+targets missed (see "Release 1.1"); its `--release` run passed; a passing fresh-clone sign-off is still to come.
 
 **RTL freeze** is declared at commit 6528612, and **the layout scripts freeze** at release 1.0. A change to the
 released block is an ECO: a script on the released database, with any RTL or test change as a patch in `eco/` that
@@ -134,8 +135,6 @@ Open:
 - Release 1.1's clock targets against release 1.0: sign-off's clock skew (+2.3 ps) and the port skew of `clk_tx`
   (+5.1 ps at SS, TT and FF) miss the bar of 2 ps. The fallback route routes the clock nets again; keeping their
   wires is the next attempt. One attempt so far.
-- `signoff run signoff/drumlin_rqp_eco1.toml --release` had not ended when work stopped: no verdict (run r21's
-  record).
 - The fresh clone (run r21) rebuilt release 1.0 and the ECO byte-identically and built the 1.1 hand-off package,
   but its sign-off failed its record check alone (28 passed), since its checkout predated run r20's record; a
   whole run with the record in place is still to do.
