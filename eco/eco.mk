@@ -10,10 +10,24 @@ ECO1_RUN := FLOW_OUT=$(ECO1) THREADS=$(BACKEND_THREADS) $(OPENROAD)
 ECO1_MAKE := $(MAKE) --no-print-directory FLOW_OUT=$(ECO1)
 # held nets that the router may route again where they block a changed net, each listed in the report
 ECO1_RELEASE := 30
-# held: the changed nets routed with every other wire held; whole: every signal net routed again (the fallback)
-ECO1_ROUTE ?= whole
-eco1_route = $(if $(filter held,$(ECO1_ROUTE)),ECO_RELEASE=$(ECO1_RELEASE) ECO_IN=$(1) ECO_OUT=$(2) THREADS=$(BACKEND_THREADS) \
-  $(OPENROAD) eco/route_held.tcl,ECO_IN=$(1) ECO_OUT=$(2) FLOW_OUT=$(2) THREADS=$(BACKEND_THREADS) $(OPENROAD) eco/eco1_reroute.tcl)
+# held: the changed nets routed with every other wire held, in a scratch session where they are special nets;
+# held-clock: the same with only the clock nets held (release 1.0's wiring where a clock net's connections and
+# cells are unchanged) and every other signal net routed again; clock: the clock nets' wires kept in the database
+# in the same way and every other signal net routed again in place (release 1.1's layout, run r22); whole: every
+# signal net routed again (the fallback, release 1.1's first layout of run r20)
+ECO1_ROUTE ?= clock
+ifeq ($(filter $(ECO1_ROUTE),held held-clock clock whole),)
+$(error ECO1_ROUTE must be held, held-clock, clock or whole, not '$(ECO1_ROUTE)')
+endif
+eco1_route_held = ECO_RELEASE=$(ECO1_RELEASE) ECO_IN=$(1) ECO_OUT=$(2) THREADS=$(BACKEND_THREADS) \
+  $(if $(filter held-clock,$(ECO1_ROUTE)),ROUTE_HELD_KEEP=clock ROUTE_HELD_FROM=$(ECO1)/start/$(DESIGN).def) \
+  $(OPENROAD) eco/route_held.tcl
+eco1_route_whole = ECO_IN=$(1) ECO_OUT=$(2) FLOW_OUT=$(2) THREADS=$(BACKEND_THREADS) \
+  $(if $(filter clock,$(ECO1_ROUTE)),ECO_KEEP_CLOCK_FROM=$(ECO1)/start/$(DESIGN).def) $(OPENROAD) eco/eco1_reroute.tcl
+# the scripts that a route stage runs, and so its stamp's inputs
+ECO1_ROUTE_SCRIPTS = $(if $(filter whole clock,$(ECO1_ROUTE)),eco/eco1_reroute.tcl,eco/route_held.tcl eco/route_held.py) \
+  eco/route_procs.tcl $(if $(filter clock,$(ECO1_ROUTE)),eco/route_held.py)
+eco1_route = $(if $(filter whole clock,$(ECO1_ROUTE)),$(call eco1_route_whole,$(1),$(2)),$(call eco1_route_held,$(1),$(2)))
 
 .PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-final eco1-views eco1-own-checks eco1-wiring signoff-eco1
 
@@ -90,7 +104,7 @@ $(ECO1)/prerepaired/$(DESIGN).odb: $(ECO1)/stamps/prerepaired
 	  ECO1_PARASITICS=$(ECO1_PRE_PARASITICS) $(ECO1_RUN) eco/eco1_repair.tcl)
 
 $(ECO1)/stamps/eco1_routed: $(ECO1)/prerepaired/$(DESIGN).odb FORCE
-	$(call eco1_stamp,routed,$(wildcard eco/route_held*) eco/eco1_reroute.tcl $(OPEN_TCL) flow/settings.tcl $<,$(ECO1_ROUTE))
+	$(call eco1_stamp,routed,$(ECO1_ROUTE_SCRIPTS) $(OPEN_TCL) flow/settings.tcl $<,$(ECO1_ROUTE))
 $(ECO1)/patch_routed/$(DESIGN).odb: $(ECO1)/stamps/eco1_routed
 	$(call eco1_step,routed,$(call eco1_route,$(ECO1)/prerepaired/$(DESIGN).odb,$(ECO1)/patch_routed))
 
@@ -102,7 +116,7 @@ $(ECO1)/repaired/$(DESIGN).odb: $(ECO1)/stamps/repaired
 
 # the last stage's database goes where the finishing script reads it
 $(ECO1)/stamps/repair_routed: $(ECO1)/repaired/$(DESIGN).odb FORCE
-	$(call eco1_stamp,repair_routed,$(wildcard eco/route_held*) eco/eco1_reroute.tcl $(OPEN_TCL) flow/settings.tcl $<,$(ECO1_ROUTE))
+	$(call eco1_stamp,repair_routed,$(ECO1_ROUTE_SCRIPTS) $(OPEN_TCL) flow/settings.tcl $<,$(ECO1_ROUTE))
 $(ECO1)/repair_routed/$(DESIGN).odb: $(ECO1)/stamps/repair_routed
 	$(call eco1_step,repair_routed,$(call eco1_route,$(ECO1)/repaired/$(DESIGN).odb,$(ECO1)/repair_routed))
 	mkdir -p $(ECO1)/eco && cp $@ $(ECO1)/eco/$(DESIGN).odb
@@ -117,10 +131,11 @@ eco1-own-checks: eco1-final eco1-wiring $(ECO1_SRC)/design.json
 	@$(ECO1_MAKE) -o $(ECO1)/final/$(DESIGN).odb SCAN_SIM_SCRIPT=$(patsubst $(ROOT)/%,%,$(ECO1_SRC))/tests/scan/run_scan_shift.sh \
 	  own-checks
 
-# nets rerouted and layers changed against release 1.0; fails on a changed net left without wires, and with the
-# held route on a change outside the ECO's nets
+# nets rerouted and layers changed against release 1.0; fails on a changed net left without wires, with the held
+# route on a change outside the ECO's nets, and with the held-clock route on a clock net changed outside them. The
+# clock route, which lets the router move a clock wire where it must, counts and lists its changed clock nets.
 eco1-wiring: eco1-final
-	$(call eco1_step,wiring,python3 eco/eco1_layers.py $(if $(filter held,$(ECO1_ROUTE)),,--whole) \
+	$(call eco1_step,wiring,python3 eco/eco1_layers.py $(if $(filter whole clock,$(ECO1_ROUTE)),--whole)$(if $(filter held-clock,$(ECO1_ROUTE)),--clock-held) \
 	  $(ECO1)/start/$(DESIGN).def $(ECO1)/final/$(DESIGN).def \
 	  $(ECO1)/reports/eco1_wiring.txt $(ECO1)/patched/changed_nets.txt $(ECO1)/prerepaired/changed_nets.txt \
 	  $(ECO1)/repaired/changed_nets.txt)

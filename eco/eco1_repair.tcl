@@ -193,4 +193,13 @@ puts [exec cat $stage_out/$stage_name.txt]
 
 report_to ${stage_name}_after.txt {report_worst_slack -max} {report_tns -max} {report_worst_slack -min} {report_tns -min} \
   {report_check_types -max_slew -max_capacitance -violators}
-write_db $stage_out/$design_name.odb
+if {$parasitics eq "extracted" && !$repair_needed && $moved_fill == 0 && [dict size $changed] == 0} {
+  # Nothing changed, so the stage's database is its input as read: the extraction rewrites every wire in its own
+  # order and without the router's patches (run r22, whose final DEF then held none), so this session's database
+  # is not written.
+  file copy -force $::out/$stage_in/$design_name.odb $stage_out/$design_name.odb
+  # file copy keeps the input's time, which would leave the stage older than its stamp
+  file mtime $stage_out/$design_name.odb [clock seconds]
+} else {
+  write_db $stage_out/$design_name.odb
+}

@@ -171,6 +171,71 @@ def command_wiring(args):
     return 1 if failed else 0
 
 
+def connections(head):
+    """The (instance, pin) pairs of a NETS entry's connections, as a sorted list."""
+    pairs = []
+    index = 0
+    while index < len(head):
+        if head[index] == "(":
+            close = head.index(")", index)
+            values = head[index + 1:close]
+            if len(values) < 2:
+                raise ValueError(f"bad connection {values}")
+            pairs.append((key(values[0]), values[1]))
+            index = close + 1
+        elif head[index] == "+":
+            break
+        else:
+            index += 1
+    return sorted(pairs)
+
+
+def placement(tokens):
+    """Master, status, origin and orientation of a COMPONENTS entry."""
+    for index, token in enumerate(tokens):
+        if token in ("PLACED", "FIXED", "COVER") and tokens[index + 1] == "(":
+            return (tokens[1], tokens[index + 2], tokens[index + 3], tokens[index + 5])
+    return (tokens[1], None)
+
+
+def command_restore(args):
+    """Clock nets of the current DEF that keep the released wiring: same connections, same cells in the same
+    places, and wiring in the released DEF."""
+    released = read_def(args.released)
+    current = read_def(args.current)
+    kept = []
+    refused = collections.Counter()
+    for name in read_names(args.names):
+        tokens = current["NETS"].get(key(name))
+        before = released["NETS"].get(key(name))
+        if tokens is None:
+            raise ValueError(f"net {name} is not in {args.current}")
+        if before is None:
+            refused["not in the released layout"] += 1
+            continue
+        head, _ = split_net(tokens)
+        old_head, old_wiring = split_net(before)
+        if not old_wiring:
+            refused["no released wiring"] += 1
+            continue
+        pairs = connections(head)
+        if pairs != connections(old_head):
+            refused["connections changed"] += 1
+            continue
+        cells = {inst for inst, _ in pairs if inst != "PIN"}
+        if any(inst not in released["COMPONENTS"] or inst not in current["COMPONENTS"]
+               or placement(released["COMPONENTS"][inst]) != placement(current["COMPONENTS"][inst])
+               for inst in cells):
+            refused["a cell changed or moved"] += 1
+            continue
+        kept.append(name)
+    with open(args.output, "w") as out:
+        out.write("".join(f"{name}\n" for name in kept))
+    print(f"route_held: {len(kept)} nets keep the released wiring; refused: "
+          + (", ".join(f"{reason} {count}" for reason, count in sorted(refused.items())) or "none"))
+    return 0
+
+
 def command_compare(args):
     before = read_def(args.before)
     after = read_def(args.after)
@@ -251,6 +316,12 @@ def main():
     wiring.add_argument("names")
     wiring.add_argument("output")
     wiring.set_defaults(run=command_wiring)
+    restore = commands.add_parser("restore", help="nets whose released wiring still fits their connections")
+    restore.add_argument("released")
+    restore.add_argument("current")
+    restore.add_argument("names")
+    restore.add_argument("output")
+    restore.set_defaults(run=command_restore)
     compare = commands.add_parser("compare", help="held nets, special nets, components and pins before and after")
     compare.add_argument("before")
     compare.add_argument("after")

@@ -6,26 +6,7 @@ set ::env(FLOW_OUT) $work
 source [file join [file dirname $eco_dir] flow open.tcl]
 set step [expr {[info exists ::env(ROUTE_HELD_STEP)] ? $::env(ROUTE_HELD_STEP) : "main"}]
 
-proc read_lines {file} {
-  set stream [open $file]
-  set lines [split [string trimright [read $stream] \n] \n]
-  close $stream
-  return $lines
-}
-
-proc write_lines {file lines} {
-  set stream [open $file w]
-  foreach line $lines { puts $stream $line }
-  close $stream
-}
-
-proc signal_net {net} {
-  expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
-}
-
-proc terminal_count {net} {
-  expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}
-}
+source [file join $eco_dir route_procs.tcl]
 
 # shapes of a routed net: segments and vias from the path iterator, patches from the opcodes, since the
 # iterator skips the router's RECT patches
@@ -226,61 +207,13 @@ if {$step eq "scratch"} {
 if {$step eq "check"} {
   read_db $work/spliced.odb
   drt::check_drc -output_file $work/check_drc.rpt
+  check_antennas -report_file $work/antenna.txt
   exit
 }
 
 proc run_step {name args} {
   exec env ROUTE_HELD_STEP=$name THREADS=$::threads ECO_OUT=$::env(ECO_OUT) {*}$args \
     openroad -no_init -no_splash -exit -threads $::threads $::script >@ stdout 2>@ stderr
-}
-
-# wiring steps from the scratch DEF, encoded on the nets of this pass
-proc splice {nets} {
-  set tech [[ord::get_db] getTech]
-  set block [ord::get_db_block]
-  write_lines $::work/pass_nets.txt [lmap net $nets { $net getName }]
-  exec python3 $::eco_dir/route_held.py wiring $::work/routed.def $::work/pass_nets.txt $::work/wiring.txt
-  set encoder [odb::new_dbWireEncoder]
-  set net NULL
-  foreach line [concat [read_lines $::work/wiring.txt] {{net end}}] {
-    set op [lindex $line 0]
-    if {$op eq "net"} {
-      if {$net ne "NULL"} { $encoder end }
-      if {[lindex $line 1] eq "end"} break
-      set net [lindex $nets [lindex $line 1]]
-      set rule [$net getNonDefaultRule]
-      $encoder begin [odb::dbWire_create $net]
-    } elseif {$op eq "path"} {
-      set layer [$tech findLayer [lindex $line 1]]
-      set path_rule $rule
-      if {[lindex $line 3] eq "taper"} {
-        set path_rule NULL
-      } elseif {[lindex $line 3] eq "rule"} {
-        set path_rule [$block findNonDefaultRule [lindex $line 4]]
-        if {$path_rule eq "NULL"} { set path_rule [$tech findNonDefaultRule [lindex $line 4]] }
-      }
-      set layer_rule [expr {$path_rule eq "NULL" ? "NULL" : [$path_rule getLayerRule $layer]}]
-      if {$layer_rule eq "NULL"} {
-        $encoder newPath $layer [lindex $line 2]
-      } else {
-        $encoder newPath $layer [lindex $line 2] $layer_rule
-      }
-    } elseif {$op eq "point"} {
-      $encoder addPoint {*}[lrange $line 1 end]
-    } elseif {$op eq "via"} {
-      set via [$tech findVia [lindex $line 1]]
-      if {$via ne "NULL"} {
-        $encoder addTechVia $via
-      } else {
-        set via [$block findVia [lindex $line 1]]
-        if {$via eq "NULL"} { error "route_held: via [lindex $line 1] is in neither the tech nor the block" }
-        $encoder addVia $via
-      }
-    } elseif {$op eq "rect"} {
-      $encoder addRect {*}[lrange $line 1 end]
-    }
-  }
-  odb::delete_dbWireEncoder $encoder
 }
 
 # markers of the whole-database check, and those that name a routed net
@@ -313,6 +246,29 @@ set start [clock seconds]
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# ROUTE_HELD_KEEP=clock holds the clock nets only: every other signal net loses its wires and is routed again, and
+# a clock net without wires whose connections and cells equal those of the released layout (ROUTE_HELD_FROM, its
+# DEF) gets the released wiring back. Clock nets are those of signal type CLOCK, which the tree builder gives them.
+set keep [expr {[info exists ::env(ROUTE_HELD_KEEP)] ? $::env(ROUTE_HELD_KEEP) : "all"}]
+if {$keep ni {all clock}} { error "route_held: ROUTE_HELD_KEEP must be all or clock, not $keep" }
+set cleared 0
+set restored {}
+set bare {}
+if {$keep eq "clock"} {
+  foreach net [$block getNets] {
+    if {![signal_net $net]} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      if {[$net getWire] eq "NULL" && [terminal_count $net] >= 2} { lappend bare $net }
+    } elseif {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  set restored [restore_clock_wiring $block $::env(ROUTE_HELD_FROM) $work $bare]
+  puts "route_held: clock nets held; $cleared other nets' wires removed, [llength $restored] of [llength $bare]\
+    clock nets without wires given the released wiring"
+}
 
 # nets to route: signal nets without wires; held: every other signal net with wires
 set routed {}
@@ -380,7 +336,7 @@ for {set pass 1} {$pass <= $last_pass} {incr pass} {
   if {$violations + $keepout_conflicts != $reported} {
     error "route_held: router reported $reported violations, its report lists [expr {$violations + $keepout_conflicts}]"
   }
-  splice $pending
+  splice $pending $work/routed.def $work
   write_db $work/spliced.odb
   file delete $work/check_drc.rpt
   run_step check
@@ -445,6 +401,13 @@ puts $report "threads: $threads, total: [expr {[clock seconds] - $start}] s"
 puts $report "held nets: [expr {$held - [llength $released]}], nets routed: [llength $routed], unroutable\
   (fewer than two pins): $single"
 puts $report "held nets released (ECO_RELEASE $release_limit): [llength $released] $released"
+if {$keep eq "clock"} {
+  set clock_routed [lmap name [dict keys $routed_names] { if {[[$block findNet $name] getSigType] ne "CLOCK"} continue; set name }]
+  puts $report "held: clock nets only (ROUTE_HELD_KEEP clock); other signal nets' wires removed: $cleared"
+  puts $report "clock nets without wires on entry: [llength $bare], given the wiring of\
+    $::env(ROUTE_HELD_FROM): [llength $restored]"
+  puts $report "clock nets routed: [llength $clock_routed] [lsort $clock_routed]"
+}
 foreach entry $passes {
   lassign $entry pass count violations markers routed_markers seconds keepout_conflicts blocking
   puts $report "pass $pass: $count nets, $seconds s, router violations $violations (and $keepout_conflicts against\
