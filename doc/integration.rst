@@ -129,7 +129,7 @@ port and their 6 fF load on ``fwd_a`` and ``fwd_b``. ``make integration-figures`
 1.1, ``make eco1-integration-figures`` writes them into ``build/eco1/reports/``; release 1.0's (run r16) differ only
 at TT for ``clk_core``, by 0.1 ps (135.2 and 146.8).
 
-.. list-table:: Clock arrivals, release 1.1, run r20 (ps)
+.. list-table:: Clock arrivals, release 1.1, runs r20 and r22 (the same to 0.1 ps; ps)
    :header-rows: 1
 
    * - figure

@@ -509,14 +509,20 @@ Functional ECO of release 1.1
 Release 1.1 patches release 1.0's final database (``eco/eco.mk``). The patch logic is placed on the released nets
 with every released cell locked; each new register takes a leaf of the ungated ``clk_core`` register tree. Before
 routing, every released wire is removed and slew, setup (20 ps margin) and hold (12 ps) are repaired on a global
-route's estimate. Every signal net, clock nets included, is then routed again in detail, since routing the changed
-nets with the other wires held did not converge on this block. On extracted wires the repair runs again only where
+route's estimate. The clock nets then get release 1.0's wiring back where their connections and cells are
+unchanged, and every other signal net is routed again in place around them (``ECO1_ROUTE=clock``); the router may
+still move a clock wire where it must. Routing only the changed nets with every other wire held, or holding the
+clock nets as special nets, did not converge on this block. On extracted wires the repair runs again only where
 setup (12 ps), hold (12 ps) or a slew or capacitance limit is missed, with clock reconvergence pessimism removal off
-for its slew and setup steps (the installed timer crashed with it on), and is followed by another full route. A
-released cell that this repair resizes keeps its new size only where it fits at its own origin. In run r20 sign-off
-read setup +24.9 ps at SS and hold +13.1 ps at FF, and kept release 1.0's clock and lane figures in the project's
-own reports; its own clock skew and the port skew of ``clk_tx`` moved by 2.3 and 5.1 ps with the rerouted clock
-wires.
+for its slew and setup steps (the installed timer crashed with it on), and is then followed by another route; where
+nothing is missed the routed database goes on unchanged. A released cell that this repair resizes keeps its new
+size only where it fits at its own origin.
+
+In run r22 the repair on extracted wires found nothing to mend (setup +34.3 ps, hold +15.0 ps in the flow's
+session), and sign-off read setup +34.3 ps at SS and hold +15.0 ps at FF. The router kept 1,465 of the 1,493 clock
+nets exactly as in release 1.0 (the 12 leaves that new registers joined, and 16 others it moved), and sign-off's
+clock figures lie within 0.3 ps of release 1.0's for ``clk_tx`` and up to 3.4 ps lower for ``clk_core``. Run r20,
+which routed the clock nets again with the rest, had moved them by up to 5.1 ps.
 
 Power
 -----

@@ -49,6 +49,30 @@ fbb479c while it ran, so the manifest names that tree; that commit changes no in
 
 The LEF's SHA-256 (``9f3ce163...``) is release 1.0's, so the pin map of ``doc/pin_map.rst`` still holds.
 
+Sign-off with the record in place
+---------------------------------
+
+The clone was later pulled to commit 83f6c0f (it changes only the README, ``doc/integration.rst`` and ``runs/``,
+no input of a stage), and ``make signoff-eco1`` ran there whole, at 11:21 to 11:49 UTC on the last day of this run,
+beside another ECO run on the same cores. Every stage was found up to date; the wiring step and the own checks ran
+again (lane windows, clock reports, SLVT share, scan shift), and then sign-off, with run r20's figures in
+``runs/signoff.csv``::
+
+   PASS  equiv        6 of 6 items passed, 173 s
+   PASS  frozen       5 of 5 items passed, 314 s
+   PASS  gatesim      24 of 24 items passed, 401 s
+   PASS  drc          3 of 3 items passed, 766 s
+   PASS  clocks       16 of 16 items passed, 1163 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS drumlin_rqp_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The lock check is not applicable there because the clone has no locked copy beside it, as in CI. The target then
+ran and failed, as it does on run r20's layout (make's exit status 2): ``eco/eco1_targets.py`` found 45 of 49
+figures within their bars, the same four clock figures missing by the same amounts (clock skew 60.23 ps against
+57.93 ps; ``clk_tx`` port skew 22.86 / 21.62 / 21.26 ps against 17.72 / 16.51 / 16.10 ps at SS / TT / FF). So the
+release 1.1 sign-off target has given SIGNOFF PASS from a fresh clone; the target as a whole fails only on those
+four release-1.1 targets, which are listed as missed.
+
 Release run
 -----------
 

@@ -6,12 +6,12 @@ them per channel in 24 two-port register-file macros, schedules them into 16-byt
 credits, packs them into 256-byte flits and sends each flit as four 64-byte beats on 32 lanes of 16 bits at 750 MHz
 (`clk_tx`), with the forwarded clocks `fwd_a` and `fwd_b`. It is one flat block on ASAP7 with an L-shaped outline.
 
-![final layout of release 1.1, run r20](doc/layout.png)
+![final layout of release 1.1, run r22](doc/layout.png)
 
-The final database of release 1.1 (run r20), drawn by `make eco1-picture`: standard cells in grey, the 24
+The final database of release 1.1 (run r22), drawn by `make eco1-picture`: standard cells in grey, the 24
 register-file macros in green, the notch hatched at the lower right, and the pins on the left, top and notch edges,
 with wires, the supply mesh, taps and fill left out. Release 1.1 keeps every released cell in place, so release
-1.0's picture (`make layout-picture`, run r17) differs only by the patch's 1,005 cells in the free sites.
+1.0's picture (`make layout-picture`, run r17) differs only by the patch's 973 cells in the free sites.
 
 The specification is in `doc/` (reStructuredText): `specification.rst` (units, pipeline, clocking, floorplan, spare
 cells, ECO stage, power), `interface.rst` (ports, formats, registers, ordering and reset behaviour),
@@ -36,24 +36,28 @@ against the resynthesized netlist before any edit; sign-off's equivalence check 
 netlist. New cells are legalised with every released cell locked. Slew, setup and hold are repaired on a global
 route's estimate before routing, and again on extracted wires after it where a margin is missed. The wires of the
 other nets were to be held by routing the changed nets in a scratch session where every other net is a special net
-(`ECO1_ROUTE=held`), but that route did not converge on this block, so the stage falls back to routing every signal
-net again in detail as release 1.0's ECO stage does (`ECO1_ROUTE=whole`, the default). `runs/r19_eco1.rst` records
-both, and `runs/r20_eco1_layout.rst` the layout that was signed off.
+(`ECO1_ROUTE=held`), but that route did not converge on this block (`runs/r19_eco1.rst`). Release 1.1's route
+(`ECO1_ROUTE=clock`, the default) keeps the clock nets' wires: each clock net whose connections and cells are
+unchanged gets release 1.0's wiring back, and every other signal net is routed again in place around them, as
+release 1.0's ECO stage routes them; the router moved 16 of the 1,481 clock nets so kept. Routing every signal net
+again, clock nets included (`ECO1_ROUTE=whole`, run r20), moved sign-off's clock figures by up to 5.1 ps, and
+holding the clock nets as special nets (`ECO1_ROUTE=held-clock`) did not converge (`runs/r22_eco1_clock_wires.rst`).
 
-**Release 1.1 gives SIGNOFF PASS** on the layout of run r20 (`runs/r20_eco1_layout.rst`, scripts of commit e3b5188):
-`signoff run signoff/drumlin_rqp_eco1.toml` gave `SIGNOFF PASS drumlin_rqp_eco1: 29 passed; not applicable:
-antenna, rebuilt, levels, faults, record` (the record check wrote the first figures of this configuration to
-`runs/signoff.csv`). Its equivalence check proves the layout against the resynthesized patched RTL, and its
-`[frozen]` check keeps release 1.0's ports, pins, pin order, outline and placement: 1,005 cells added, 0 removed,
-13 resized in place, 0 moved, 47,477 nets rerouted, on M1 to M7. Four of release 1.1's own targets are missed, all
-of them clock figures that sign-off reads and the project's own clock report does not: sign-off's clock skew is
-60.2 ps against release 1.0's 57.9 ps (+2.3 ps) and the port skew of `clk_tx` is 22.9 ps against 17.7 ps at SS
-(+5.1 ps, and alike at TT and FF), against a bar of 2 ps (`make signoff-eco1` runs `eco/eco1_targets.py` after
-sign-off and fails on them). The cause is the fallback route, which routes the clock nets again with every other
-net; the project's own clock and lane reports, on the flow's extraction, give release 1.0's figures to 0.1 ps. `signoff
-run signoff/drumlin_rqp_eco1.toml --release` then gave `SIGNOFF PASS drumlin_rqp_eco1: 30 passed` with the lock
-and the record compared (`runs/r21_eco1_clone.rst`). The fresh clone's sign-off (run r21,
-`runs/r21_eco1_clone.rst`) passed every check but the record check, which its checkout could not yet hold.
+**Release 1.1 gives SIGNOFF PASS** on the layout of run r22 (`runs/r22_eco1_clock_wires.rst`):
+`signoff run signoff/drumlin_rqp_eco1.toml --record` gave `SIGNOFF PASS drumlin_rqp_eco1: 29 passed; not
+applicable: antenna, rebuilt, levels, faults, record` (the record check wrote this layout's figures to
+`runs/signoff.csv`), and `signoff run signoff/drumlin_rqp_eco1.toml --release` then gave `SIGNOFF PASS
+drumlin_rqp_eco1: 30 passed` with the lock and the record compared; `make signoff-eco1` on the same layout gave the
+same verdict with the record passing 22 of 22 items. Its equivalence check proves the layout against the resynthesized patched
+RTL, and its `[frozen]` check keeps release 1.0's ports, pins, pin order, outline and placement: 973 cells added,
+0 removed, 7 resized in place, 0 moved, 51,091 nets rerouted, on M2 to M7 and the vias from V12 to V67. Against
+release 1.0, 44 of the 49 figures of `eco/eco1_targets.py` lie within their bars (`make signoff-eco1` runs it after
+sign-off). The other five lie outside the bar of 2 ps on the better side: sign-off's clock skew is 55.1 ps against
+release 1.0's 57.9 ps (-2.8 ps), and the port skew of `clk_core` is 28.6 / 28.6 / 29.5 ps against 32.1 / 31.3 /
+31.7 ps at SS / TT / FF (-3.4 to -2.2 ps, and so the worst port skew, -2.6 ps). The check reads "within 2 ps" both
+ways, as the target is written, and fails on them; whether a lower skew meets "the 1.0 figures hold" is for the
+requester to read, and they stay listed. The port skew of `clk_tx`, which run r20 missed by 5.1 ps, is now within
+0.3 ps of release 1.0.
 
 The hand-off package of release 1.1 is built by `make handoff RUN=<run>` into `build/handoff/`, and that of release
 1.0 by `make handoff-1.0`. Its SDC for `func` and `shift` is standalone: it sources only the `budget.tcl` beside it,
@@ -76,33 +80,34 @@ project's SDC, which the flow and sign-off use unchanged.
 
 ## Targets and results
 
-Release 1.1, run r20 (sign-off of `signoff/drumlin_rqp_eco1.toml` and the project's own checks on the ECO layout;
-bench figures from that sign-off's bench on the patched RTL). Release 1.0's figures (run r16) are in brackets. Every
+Release 1.1, run r22 (sign-off of `signoff/drumlin_rqp_eco1.toml` and the project's own checks on the ECO layout;
+bench figures from that sign-off's bench on the patched RTL). Release 1.0's figures (run r16) are in brackets.
+Run r20's first layout of release 1.1 is in `runs/r20_eco1_layout.rst`. Every
 figure that depends on the macros' timing or power rests on their typical-only view and is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| full flits under write-heavy traffic | at most 4.0 transmit cycles per flit | 4.000 (4.000) | r20, sign-off bench `workload` |
-| uncontended read, ingress register to lane pins | at most 16 core cycles | 10 (10) | r20, sign-off bench `idle_read` |
+| full flits under write-heavy traffic | at most 4.0 transmit cycles per flit | 4.000 (4.000) | r22, sign-off bench `workload` |
+| uncontended read, ingress register to lane pins | at most 16 core cycles | 10 (10) | r22, sign-off bench `idle_read` |
 | held writes behind 10,000 passing reads | placed (release 1.0 hangs) | both placed 23 core cycles after the limit is raised | bench `held_write_wrap`, r19 |
-| setup slack, func, SS / TT / FF | at least 0; release 1.1: +15 ps at SS, TT and FF no worse than 1.0 | +24.9 / +224.9 / +326.1 ps (+23.1 / +212.1 / +316.7) | r20, sign-off slack |
-| hold slack, func and shift, SS / TT / FF | at least +10 ps | +27.3 / +21.1 / +13.1 ps (+27.9 / +20.2 / +15.4) | r20, sign-off slack |
-| shift mode, setup SS | at least 0 | +850.7 ps (+845.5) | r20, sign-off slack |
-| clock skew per domain (registers), SS | at most 80 ps; release 1.1: within 2 ps of 1.0 | clk_core 38.9, clk_tx 14.0 ps (the same); sign-off's clock skew 60.2 ps (57.9), **missed by 0.3 ps** | r20, `scripts/clock_report.tcl` and sign-off clocks |
-| insertion delay, SS | at most 350 ps; release 1.1: within 2 ps of 1.0 | clk_core 224.2, clk_tx 289.8 ps (the same) | r20, `scripts/clock_report.tcl` |
-| port registers from their domain's mean arrival, SS | within 5% of the period; release 1.1: within 2 ps of 1.0 | clk_core 30.4 of 55.6 (32.1), clk_tx 22.9 of 66.7 ps (17.7), **clk_tx missed by 3.1 ps** | r20, sign-off clocks |
-| lane bits and valid at the pins, SS / FF | within 60 ps; release 1.1: within 2 ps of 1.0 | 11.2 / 6.2 ps (the same) | r20, `scripts/lane_window.tcl` |
-| group's 16 lanes, SS / FF | within 120 ps | 14.2 / 7.9 ps (the same) | r20, `scripts/lane_window.tcl` |
-| lane lag behind the forwarded clock, SS / FF | 110 to 803 ps | 279.3 to 360.8 / 162.0 to 200.1 ps (the same) | r20, `scripts/lane_window.tcl` |
-| SLVT cells | at most 25% | 0% | r20, `scripts/slvt_share.tcl` |
-| die area, fixed outline | at most 29,600 um2 | 29,524.8 um2 (171.936 x 171.720 um) | r20, sign-off goals |
-| static IR drop per rail | at most 3% | 2.67% (2.67%) | r20, sign-off ir |
-| power, workload at TT | none set | 197.7 mW (197.6) | r20, sign-off power |
-| cells | about 48,000 | 48,414 synthesized (47,891), 62,217 placed (61,212) | r20, sign-off size and placement |
-| ECO change against release 1.0 | released cells kept in place | 1,005 cells added, 0 removed, 13 resized, 0 moved; 47,477 nets rerouted on M1 to M7 | r20, sign-off frozen and `eco/eco1_layers.py` |
-| DRC, LVS | clean | pass, pass | r20, sign-off decks |
-| coverage of lines and branches | at least 90% | 98.7%, 98.8% | r20, sign-off coverage |
-| mutants caught, drawn and control | at least 85%, 70% | 28 of 30, 20 of 20 (the same) | r20, sign-off mutants |
+| setup slack, func, SS / TT / FF | at least 0; release 1.1: +15 ps at SS, TT and FF no worse than 1.0 | +34.3 / +229.3 / +329.3 ps (+23.1 / +212.1 / +316.7) | r22, sign-off slack |
+| hold slack, func and shift, SS / TT / FF | at least +10 ps | +30.9 / +22.3 / +15.0 ps (+27.9 / +20.2 / +15.4) | r22, sign-off slack |
+| shift mode, setup SS | at least 0 | +840.6 ps (+845.5) | r22, sign-off slack |
+| clock skew per domain (registers), SS | at most 80 ps; release 1.1: within 2 ps of 1.0 | clk_core 38.9, clk_tx 14.0 ps (the same); sign-off's clock skew 55.1 ps (57.9), **2.8 ps lower, outside the two-sided bar** | r22, `scripts/clock_report.tcl` and sign-off clocks |
+| insertion delay, SS | at most 350 ps; release 1.1: within 2 ps of 1.0 | clk_core 224.2, clk_tx 289.8 ps (the same); sign-off's latency 306.0 ps (305.7) | r22, `scripts/clock_report.tcl` and sign-off clocks |
+| port registers from their domain's mean arrival, SS | within 5% of the period; release 1.1: within 2 ps of 1.0 | clk_core 28.6 of 55.6 (32.1), clk_tx 18.0 of 66.7 ps (17.7); **clk_core 3.4 ps lower at SS (2.7 at TT, 2.2 at FF), outside the two-sided bar** | r22, sign-off clocks |
+| lane bits and valid at the pins, SS / FF | within 60 ps; release 1.1: within 2 ps of 1.0 | 11.2 / 6.2 ps (the same) | r22, `scripts/lane_window.tcl` |
+| group's 16 lanes, SS / FF | within 120 ps | 14.2 / 7.9 ps (the same) | r22, `scripts/lane_window.tcl` |
+| lane lag behind the forwarded clock, SS / FF | 110 to 803 ps | 279.3 to 360.8 / 162.0 to 200.1 ps (the same) | r22, `scripts/lane_window.tcl` |
+| SLVT cells | at most 25% | 0% | r22, `scripts/slvt_share.tcl` |
+| die area, fixed outline | at most 29,600 um2 | 29,524.8 um2 (171.936 x 171.720 um) | r22, sign-off goals |
+| static IR drop per rail | at most 3% | 2.67% (2.67%) | r22, sign-off ir |
+| power, workload at TT | none set | 197.7 mW (197.6) | r22, sign-off power |
+| cells | about 48,000 | 48,414 synthesized (47,891), 62,185 placed (61,212) | r22, sign-off size and placement |
+| ECO change against release 1.0 | released cells kept in place | 973 cells added, 0 removed, 7 resized, 0 moved; 51,091 nets rerouted on M2 to M7 (V12 to V67); 1,465 of 1,493 clock nets kept as in 1.0 | r22, sign-off frozen and `eco/eco1_layers.py` |
+| DRC, LVS | clean | pass, pass | r22, sign-off decks |
+| coverage of lines and branches | at least 90% | 98.7%, 98.8% | r22, sign-off coverage |
+| mutants caught, drawn and control | at least 85%, 70% | 28 of 30, 20 of 20 (the same) | r22, sign-off mutants |
 
 ## Release 1.0
 
@@ -116,8 +121,9 @@ which release 1.1's configuration includes too.
 
 ## Status
 
-Release 1.0 is **signed off** (see above). Release 1.1 gives SIGNOFF PASS in run r20 with four of its own clock
-targets missed (see "Release 1.1"); its `--release` run passed; a passing fresh-clone sign-off is still to come.
+Release 1.0 is **signed off** (see above). Release 1.1 gives SIGNOFF PASS on run r22's layout, and its `--release` run passed;
+five of its own clock figures against release 1.0 lie outside their two-sided bar, all on the better side (see
+"Release 1.1"). Its fresh-clone rebuild and hand-off were run on run r20's layout (run r21), not yet on run r22's.
 
 **RTL freeze** is declared at commit 6528612, and **the layout scripts freeze** at release 1.0. A change to the
 released block is an ECO: a script on the released database, with any RTL or test change as a patch in `eco/` that
@@ -129,28 +135,36 @@ spare groups and a post-route ECO stage, the hand-off package with its manifest 
 with a generated pin map, and the project's own checks (lane window, clocks, SLVT and utilization, scan shift,
 four-state simulation, floorplan and spare cells). For release 1.1: the order-frontier patch with its bench run and
 model, the fresh review (design review E1 to E8), the ECO stages on the released database, the ECO layout's
-sign-off (run r20), and the standalone hand-off SDC.
+sign-off (runs r20 and r22), a route that keeps the clock nets' wires (run r22), and the standalone hand-off SDC. A
+fresh clone gave SIGNOFF PASS for `make signoff-eco1` with the record compared, on run r20's layout (run r21).
 
 Open:
-- Release 1.1's clock targets against release 1.0: sign-off's clock skew (+2.3 ps) and the port skew of `clk_tx`
-  (+5.1 ps at SS, TT and FF) miss the bar of 2 ps. The fallback route routes the clock nets again; keeping their
-  wires is the next attempt. One attempt so far.
-- The fresh clone (run r21) rebuilt release 1.0 and the ECO byte-identically and built the 1.1 hand-off package,
-  but its sign-off failed its record check alone (28 passed), since its checkout predated run r20's record; a
-  whole run with the record in place is still to do.
-- The held-wire route of the changed nets did not converge (`runs/r19_eco1.rst`); the ECO routes every signal net
-  again.
+- Release 1.1's clock figures against release 1.0 (run r22): sign-off's clock skew is 2.8 ps lower and the port
+  skew of `clk_core` 2.2 to 3.4 ps lower than release 1.0's, outside the two-sided bar of 2 ps that
+  `eco/eco1_targets.py` applies as the target is written; `make signoff-eco1` therefore ends with a failure after
+  SIGNOFF PASS. Run r20's layout missed the same bar the other way (clock skew +2.3 ps, `clk_tx` port skew +5.1 ps),
+  which the clock-keeping route of run r22 closed.
+- The fresh-clone rebuild (run r21: release 1.0 and the ECO byte-identical, `make signoff-eco1` with SIGNOFF PASS
+  and the record compared, `make handoff`) was run on run r20's layout; run r22's route has not yet been rebuilt
+  from a clean checkout.
+- The held-wire route of the changed nets did not converge (`runs/r19_eco1.rst`), nor did holding the clock nets
+  as special nets (`runs/r22_eco1_clock_wires.rst`): the router keeps no corner spacing to a special net's wires.
+  The ECO routes every signal net but the clock nets again.
+- Where the repair on extracted wires changes something, the clock nets keep the wires that the repair session's
+  extraction rewrote, without the router's patches; run r22 needed no such repair, so this was not exercised.
+- `eco/route_held.tcl` and `eco/eco1_reroute.tcl` share six lines (the clock nets' setup); merging them changes
+  the route stage's inputs and so its stamp, and waits for the next change of the route.
 - The project's own pending row `lane_lag_aim`: the lane lag at SS starts at 279.3 ps, inside the PHY's window of
   110 to 803 ps but below the plan's aim of 320 ps. The row `write_after_read_limit` is gone with release 1.1's RTL.
 
 Known weaknesses:
-- The ECO reroutes every signal net, because neither the installed detailed router's incremental mode (release 1.0)
-  nor the held-wire method (release 1.1) routed the changed nets clean with the other wires kept. A metal-only
-  change on the released database still needs other means to hold wires.
+- The ECO reroutes every signal net but the clock nets, because neither the installed detailed router's
+  incremental mode (release 1.0) nor the held-wire method (release 1.1) routed the changed nets clean with the other
+  wires kept. A metal-only change on the released database still needs other means to hold wires.
 - The patch logic of release 1.1 is written on the released nets (`eco/eco1_delta.sv`) rather than copied as whole
   fan-in cones from the resynthesized netlist, which would have added 2,066 gates and swept 753. It is checked by
   simulation against the resynthesized netlist register by register, and sign-off's `equiv` proves the ECO layout
-  against that netlist (run r20).
+  against that netlist (runs r20 and r22).
 - The 40 new flip-flops of release 1.1 are not on the scan chains (design review E8).
 - The ECO's repair on extracted wires runs with clock reconvergence pessimism removal off for its slew and setup
   steps, because the installed timer crashed after `repair_design` otherwise (run r20).
