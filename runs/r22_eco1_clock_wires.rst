@@ -163,3 +163,34 @@ What was not run
 
 The held-clock route was not run to its end, and the held-wire route of the changed nets alone was not tried
 again. Flat timing of the die was not run.
+
+Rebuild in the fresh clone (run r23)
+------------------------------------
+
+Run r21's clone (cloned at commit 7c1b5ed into an empty build folder, where release 1.0 and run r20's ECO were built)
+was pulled to commit f78367a, and ``make signoff-eco1`` then ``make handoff RUN=r23`` ran there at eight threads.
+Release 1.0's stages and the ECO's stages up to the one before routing were found up to date or rebuilt unchanged;
+the stages from the route on ran with this run's scripts: prerepaired 189 s (byte-identical), routed 2,562 s,
+repaired 169 s (nothing to mend), repair_routed 4 s, final 38 s, views 84 + 79 + 62 s, wiring 37 s, own checks
+(lane windows, clock reports, SLVT share, scan shift) 497 s. The clone's databases after the route and at the end,
+and its final DEF and netlist, are byte-identical to this run's (SHA-256 ``00660cf6...``, ``35322436...``,
+``b8ad3db2...``, ``9788f7d9...``). This is a rebuild of the ECO from a clean checkout's scripts, not from an empty
+build folder: release 1.0's stages were those the clone had built in run r21.
+
+Its sign-off (``make signoff-eco1``, with run r22's figures in the checkout's ``runs/signoff.csv``)::
+
+   PASS  drc          3 of 3 items passed, 824 s
+   PASS  clocks       16 of 16 items passed, 1192 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS drumlin_rqp_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The lock check is not applicable in the clone, which has no locked copy beside it. ``eco/eco1_targets.py`` then
+found the same 44 of 49 figures within their bars, and the target ended with make's exit status 2, as here.
+``make handoff RUN=r23`` then built the package in the clone (rc 0)::
+
+   handoff: drumlin_rqp.gds opens, top cell drumlin_rqp, 148 cells
+   handoff: packaged SDC agrees with the project's within 0.5 ps in func, shift at SS, TT, FF
+   handoff: drumlin_rqp.lef loads, 1502 signal pins as the netlist's ports
+   handoff: .../build/handoff/MANIFEST.txt, 16 files, run r23, tree f78367a
+
+with release 1.0's LEF (``9f3ce163...``).

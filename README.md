@@ -123,7 +123,9 @@ which release 1.1's configuration includes too.
 
 Release 1.0 is **signed off** (see above). Release 1.1 gives SIGNOFF PASS on run r22's layout, and its `--release` run passed;
 five of its own clock figures against release 1.0 lie outside their two-sided bar, all on the better side (see
-"Release 1.1"). Its fresh-clone rebuild and hand-off were run on run r20's layout (run r21), not yet on run r22's.
+"Release 1.1"). Run r21's fresh clone, pulled to commit f78367a, rebuilt run r22's ECO byte-identically, gave
+SIGNOFF PASS with the record compared and built the hand-off package (run r23); its release 1.0 stages were those it
+had built from an empty folder in run r21.
 
 **RTL freeze** is declared at commit 6528612, and **the layout scripts freeze** at release 1.0. A change to the
 released block is an ECO: a script on the released database, with any RTL or test change as a patch in `eco/` that
@@ -144,9 +146,8 @@ Open:
   `eco/eco1_targets.py` applies as the target is written; `make signoff-eco1` therefore ends with a failure after
   SIGNOFF PASS. Run r20's layout missed the same bar the other way (clock skew +2.3 ps, `clk_tx` port skew +5.1 ps),
   which the clock-keeping route of run r22 closed.
-- The fresh-clone rebuild (run r21: release 1.0 and the ECO byte-identical, `make signoff-eco1` with SIGNOFF PASS
-  and the record compared, `make handoff`) was run on run r20's layout; run r22's route has not yet been rebuilt
-  from a clean checkout.
+- Run r22's layout was rebuilt in run r21's clone (run r23), whose release 1.0 stages came from its own empty-folder
+  build of run r21; a second clone from an empty folder was not run for it.
 - The held-wire route of the changed nets did not converge (`runs/r19_eco1.rst`), nor did holding the clock nets
   as special nets (`runs/r22_eco1_clock_wires.rst`): the router keeps no corner spacing to a special net's wires.
   The ECO routes every signal net but the clock nets again.
