@@ -25,7 +25,11 @@ include eco/eco.mk
 clean:
 	rm -rf $(BUILD)/*
 
-# the whole sign-off: every stage to GDS, the hand-off views, the command and the project's own checks
+# the whole sign-off: every stage to GDS, the hand-off views, the command and the project's own checks; a miss in
+# the own checks fails the target once sign-off has run too
 .PHONY: signoff
-signoff: final views own-checks
-	signoff run signoff/drumlin_rqp.toml -D flow=$(patsubst $(ROOT)/%,%,$(FLOW_OUT)) --out $(BUILD)/signoff/drumlin_rqp
+signoff: final views
+	@status=0; $(MAKE) --no-print-directory -k own-checks || status=1; \
+	  echo "signoff run signoff/drumlin_rqp.toml"; \
+	  signoff run signoff/drumlin_rqp.toml -D flow=$(patsubst $(ROOT)/%,%,$(FLOW_OUT)) --out $(BUILD)/signoff/drumlin_rqp || status=1; \
+	  [ $$status -eq 0 ] || echo "make signoff: an own check or sign-off failed"; exit $$status

@@ -33,7 +33,7 @@ eco1_route = $(if $(filter whole clock,$(ECO1_ROUTE)),$(call eco1_route_whole,$(
 
 eco1-src: $(ECO1_SRC)/design.json
 eco1-patch: $(ECO1)/patch/edits.tcl
-eco1: $(ECO1)/repair_routed/$(DESIGN).odb
+eco1: $(ECO1)/tuned/$(DESIGN).odb
 
 # A stage reruns only when the content of its inputs changes. $(1) stage, $(2) inputs, $(3) a setting
 define eco1_stamp
@@ -119,11 +119,18 @@ $(ECO1)/stamps/repair_routed: $(ECO1)/repaired/$(DESIGN).odb FORCE
 	$(call eco1_stamp,repair_routed,$(ECO1_ROUTE_SCRIPTS) $(OPEN_TCL) flow/settings.tcl $<,$(ECO1_ROUTE))
 $(ECO1)/repair_routed/$(DESIGN).odb: $(ECO1)/stamps/repair_routed
 	$(call eco1_step,repair_routed,$(call eco1_route,$(ECO1)/repaired/$(DESIGN).odb,$(ECO1)/repair_routed))
+
+# lane output drivers swapped in place for their LVT twins where a lane's window is too wide
+$(ECO1)/stamps/tuned: $(ECO1)/repair_routed/$(DESIGN).odb FORCE
+	$(call eco1_stamp,tuned,eco/eco1_tune.tcl flow/annotate.tcl scripts/lane_procs.tcl $(OPEN_TCL) flow/settings.tcl $(CONSTRAINTS) $<)
+$(ECO1)/tuned/$(DESIGN).odb: $(ECO1)/stamps/tuned
+	$(call eco1_step,tuned,ECO1_STAGE_IN=repair_routed ECO1_STAGE_OUT=tuned ECO1_TUNE_STEP=choose $(ECO1_RUN) eco/eco1_tune.tcl)
+	$(call eco1_step,tuned_apply,ECO1_STAGE_IN=repair_routed ECO1_STAGE_OUT=tuned ECO1_TUNE_STEP=apply $(ECO1_RUN) eco/eco1_tune.tcl)
 	mkdir -p $(ECO1)/eco && cp $@ $(ECO1)/eco/$(DESIGN).odb
 
 # fill, final database, netlist, GDS and spare list by the released finishing script; views and own checks alike.
 # The released rules build them in sub-makes, with the ECO's database taken as it is.
-eco1-final: $(ECO1)/repair_routed/$(DESIGN).odb
+eco1-final: $(ECO1)/tuned/$(DESIGN).odb
 	@$(ECO1_MAKE) -o $(ECO1)/eco/$(DESIGN).odb final
 eco1-views: eco1-final
 	@$(ECO1_MAKE) -o $(ECO1)/final/$(DESIGN).odb views
@@ -140,11 +147,15 @@ eco1-wiring: eco1-final
 	  $(ECO1)/reports/eco1_wiring.txt $(ECO1)/patched/changed_nets.txt $(ECO1)/prerepaired/changed_nets.txt \
 	  $(ECO1)/repaired/changed_nets.txt)
 
-# sign-off of release 1.1, the project's own checks with it, then release 1.1's targets against release 1.0
-signoff-eco1: eco1-final eco1-views eco1-own-checks $(ECO1_SRC)/design.json
-	signoff run signoff/drumlin_rqp_eco1.toml --out $(BUILD)/signoff/drumlin_rqp_eco1
-	python3 eco/eco1_targets.py check eco/1.0_figures.csv $(BUILD)/signoff/drumlin_rqp_eco1/report.json \
-	  $(ECO1)/reports $(ECO1)/reports/eco1_targets.txt
+# sign-off of release 1.1, the project's own checks with it, then release 1.1's targets against release 1.0; a
+# miss in the own checks fails the target once sign-off and the targets have run too
+signoff-eco1: eco1-final eco1-views eco1-wiring $(ECO1_SRC)/design.json
+	@status=0; $(MAKE) --no-print-directory -k eco1-own-checks || status=1; \
+	  echo "signoff run signoff/drumlin_rqp_eco1.toml"; \
+	  signoff run signoff/drumlin_rqp_eco1.toml --out $(BUILD)/signoff/drumlin_rqp_eco1 || status=1; \
+	  python3 eco/eco1_targets.py check eco/1.0_figures.csv $(BUILD)/signoff/drumlin_rqp_eco1/report.json \
+	    $(ECO1)/reports $(ECO1)/reports/eco1_targets.txt || status=1; \
+	  [ $$status -eq 0 ] || echo "make signoff-eco1: an own check, sign-off or a release 1.1 target failed"; exit $$status
 
 # release 1.0's figures for that comparison (eco/1.0_figures.csv, committed), from its sign-off run and own checks
 .PHONY: eco1-reference

@@ -50,7 +50,7 @@ $(FLOW_OUT)/final/$(DESIGN).gds $(FLOW_OUT)/final/$(DESIGN).v: $(FLOW_OUT)/final
 
 # hand-off views, one corner a session
 $(FLOW_OUT)/stamps/views: $(FLOW_OUT)/final/$(DESIGN).odb FORCE
-	$(call stamp,views,flow/views.tcl $(OPEN_TCL) $(CONSTRAINTS) $<,$(BACKEND_SETTINGS))
+	$(call stamp,views,flow/views.tcl flow/annotate.tcl $(OPEN_TCL) $(CONSTRAINTS) $<,$(BACKEND_SETTINGS))
 $(FLOW_OUT)/views/$(DESIGN)_%.lib: $(FLOW_OUT)/stamps/views
 	$(call run,views_$*,CORNER=$* $(BACKEND_RUN) flow/views.tcl)
 
@@ -81,3 +81,8 @@ scan-sim: $(FLOW_OUT)/$(SCAN_SIM_STAGE)/$(DESIGN).odb
 	  $(FLOW_OUT)/reports/scan_chain_order.txt $(FLOW_OUT)/scan_sim)
 
 own-checks: lane-report clock-report slvt-report scan-sim
+
+# the parasitics check of the own checks, seen to fail on a session whose extraction was never read back
+.PHONY: annotation-test
+annotation-test: $(FLOW_OUT)/final/$(DESIGN).odb
+	$(call run,annotation_test,$(BACKEND_RUN) tests/flow/annotation_unread.tcl)

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] annotate.tcl]
 
 # one corner a session, propagated clocks, extracted parasitics once routed
 set corner $::env(CORNER)
@@ -8,8 +9,9 @@ read_corner $corner
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 if {$stage in {routed eco final}} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef $out/reports/.parasitics_${stage}_${corner}_[pid].spef
+  annotate_extracted $spef
+  file delete $spef
   set parasitics extracted
 } else {
   estimate_parasitics -placement

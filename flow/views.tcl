@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] annotate.tcl]
 
 # one corner a session: with several loaded, the fast view would get the slow clock-to-output
 set corner $::env(CORNER)
@@ -7,9 +8,7 @@ read_corner $corner
 source $platform_dir/setRC.tcl
 file mkdir $out/views
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/views/${design_name}_$corner.spef
+annotate_extracted $out/views/${design_name}_$corner.spef
 
 # the functional constraints without the port drivers, which the timing model would count into every arc
 set handle [open $root/constraints/${design_name}_func.sdc]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] open_stage.tcl]
+source [file join [file dirname [info script]] lane_procs.tcl]
 
 set corner $::env(CORNER)
 set stage $::env(STAGE)
@@ -9,18 +10,6 @@ set lane_spread_limit 60.0
 set group_spread_limit 120.0
 set lag_min 110.0
 set lag_max 803.0
-
-# a data pin's arrival over both transitions, a clock pin's at its rising edge
-proc pin_arrival {port minmax {edges {rise fall}}} {
-  set pin [sta::get_port_pin [get_ports $port]]
-  set times {}
-  foreach edge $edges {
-    set time [get_property $pin arrival_${minmax}_$edge]
-    if {$time eq ""} { error "no arrival at $port" }
-    lappend times $time
-  }
-  return [expr {$minmax eq "max" ? [tcl::mathfunc::max {*}$times] : [tcl::mathfunc::min {*}$times]}]
-}
 
 set failures 0
 set report [open $out/reports/lane_window_${stage}_$corner.txt w]
@@ -34,13 +23,12 @@ foreach group {a b} {
   set group_lates {}
   set group_earlies {}
   for {set lane 0} {$lane < 16} {incr lane} {
-    set ports [list "lane_${group}_valid\[$lane\]"]
-    for {set bit 0} {$bit < 16} {incr bit} { lappend ports "lane_${group}_data\[[expr {16 * $lane + $bit}]\]" }
+    set ports [lane_ports $group $lane]
     set earlies [lmap port $ports { pin_arrival $port min }]
     set lates [lmap port $ports { pin_arrival $port max }]
     set early [tcl::mathfunc::min {*}$earlies]
     set late [tcl::mathfunc::max {*}$lates]
-    set spread [expr {max($late - [tcl::mathfunc::min {*}$lates], [tcl::mathfunc::max {*}$earlies] - $early)}]
+    set spread [lane_spread $earlies $lates]
     set slowest [lindex $ports [lsearch -exact $lates $late]]
     set lag_early [expr {$early - $clock_late}]
     set lag_late [expr {$late - $clock_early}]

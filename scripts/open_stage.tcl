@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow open.tcl]
+source [file join [file dirname [info script]] .. flow annotate.tcl]
 
 # One corner a session: with several loaded, a forwarded clock's latency mixes them. Routed databases are
 # extracted, earlier ones estimated.
@@ -15,8 +16,9 @@ proc open_stage {stage {corner ""}} {
   source $::platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
   if {$stage in {routed eco final}} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    set spef $::out/reports/.parasitics_${stage}_${corner}_[pid].spef
+    annotate_extracted $spef
+    file delete $spef
     set ::parasitics extracted
   } else {
     estimate_parasitics -placement
