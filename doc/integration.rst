@@ -126,10 +126,12 @@ rising-edge arrivals measured from the port on the final database with extracted
 under the functional constraints with their derates. They include the constraints' ``BUFx2`` driver on each clock
 port and their 6 fF load on ``fwd_a`` and ``fwd_b``. ``make integration-figures`` writes them with
 ``scripts/integration_figures.tcl`` into ``build/flow/reports/integration_figures_<corner>.txt``. For release
-1.1, ``make eco1-integration-figures`` writes them into ``build/eco1/reports/``; release 1.0's (run r16) differ only
-at TT for ``clk_core``, by 0.1 ps (135.2 and 146.8).
+1.1, ``make eco1-integration-figures`` writes them into ``build/eco1/reports/``. The mean arrival for the budgets
+equals the arrival that sign-off reports for each domain (280.3 and 306.0 ps at SS). Release 1.0's figures lie
+within 5.2 ps of release 1.1's (``clk_core`` late mean 297.9 ps at SS, ``clk_tx`` maximum 350.4 ps). Figures
+published before run r24 were timed without wire parasitics and are 20 to 110 ps short.
 
-.. list-table:: Clock arrivals, release 1.1, runs r20 and r22 (the same to 0.1 ps; ps)
+.. list-table:: Clock arrivals, release 1.1, run r24 (ps)
    :header-rows: 1
 
    * - figure
@@ -137,39 +139,40 @@ at TT for ``clk_core``, by 0.1 ps (135.2 and 146.8).
      - TT
      - FF
    * - ``clk_core``, mean arrival for the budgets
-     - 185.1
-     - 135.1
-     - 106.9
+     - 280.3
+     - 210.3
+     - 171.0
    * - ``clk_core``, late arrival, min / mean / max
-     - 185.3 / 202.3 / 224.2
-     - 136.6 / 146.7 / 161.4
-     - 107.0 / 115.4 / 126.1
+     - 275.8 / 303.1 / 335.2
+     - 202.9 / 226.5 / 257.9
+     - 162.7 / 183.6 / 215.3
    * - ``clk_tx``, mean arrival for the budgets
-     - 261.7
-     - 193.1
-     - 152.5
+     - 306.0
+     - 225.3
+     - 178.6
    * - ``clk_tx``, late arrival, min / mean / max
-     - 275.8 / 280.5 / 289.8
-     - 203.0 / 206.3 / 212.3
-     - 159.9 / 162.5 / 166.9
+     - 314.1 / 327.5 / 351.1
+     - 229.0 / 240.7 / 261.7
+     - 179.6 / 190.5 / 210.8
    * - ``clk_tx`` to ``fwd_a``, early / late
-     - 45.1 / 52.6
-     - 30.9 / 35.8
-     - 22.6 / 26.0
+     - 62.2 / 71.5
+     - 41.2 / 47.1
+     - 29.5 / 33.7
    * - ``clk_tx`` to ``fwd_b``, early / late
-     - 45.1 / 52.6
-     - 30.9 / 35.8
-     - 22.6 / 26.0
+     - 62.3 / 71.6
+     - 41.3 / 47.2
+     - 29.6 / 33.7
 
-Each clock's skew over its registers was 38.9 ps (``clk_core``) and 14.0 ps (``clk_tx``) at SS in that run.
+Each clock's skew over its registers was 59.4 ps (``clk_core``) and 37.0 ps (``clk_tx``) at SS in that run.
 
 Timing model
 ------------
 
 Each Liberty view models the block's boundary in ``func`` at one corner. It is written from the final database with
-extracted parasitics and only that corner's libraries loaded, since with several corners loaded a forwarded
-clock's latency mixes them. Its constraints are the functional SDC without the input drivers, which the model would
-otherwise count into every arc.
+extracted parasitics read back as SPEF and only that corner's libraries loaded, since with several corners loaded a
+forwarded clock's latency mixes them. Its constraints are the functional SDC without the input drivers, which the
+model would otherwise count into every arc. Views written before run r24 timed pin loads only, and their
+clock-to-output figures are 80 to 200 ps short at SS.
 
 .. list-table::
    :header-rows: 1

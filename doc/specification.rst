@@ -401,7 +401,9 @@ three such leaves is split in two on the same input net. This brought the worst 
 50.7 ps (run r15) to 32.1 ps (run r16) from its domain's mean arrival at SS.
 Macro clock pins are taken off the tree builder's macro tree and hung on the register tree. Registers on port paths
 lie within 5% of the period of their domain's mean arrival. ``fwd_a`` and ``fwd_b`` are driven from the ``clk_tx``
-port by one buffer each at the notch corner, outside the tree.
+port by one buffer each at the notch corner, outside the tree. With extracted parasitics (run r24) the ``clk_tx``
+tree reaches 347.0 ps at the lane registers and 351.1 ps at the crossing FIFO's read clocks at SS, so the latest
+macro clocks lie 1.1 ps over the insertion limit.
 
 The lane output registers sit at the leaves of the ``clk_tx`` tree, so lane data lags its forwarded clock at the pins
 by the tree's insertion delay plus the clock-to-output delay, less the forwarded buffer's delay. The PHY needs the
@@ -523,6 +525,12 @@ session), and sign-off read setup +34.3 ps at SS and hold +15.0 ps at FF. The ro
 nets exactly as in release 1.0 (the 12 leaves that new registers joined, and 16 others it moved), and sign-off's
 clock figures lie within 0.3 ps of release 1.0's for ``clk_tx`` and up to 3.4 ps lower for ``clk_core``. Run r20,
 which routed the clock nets again with the rest, had moved them by up to 5.1 ps.
+
+The last stage times the routed database at SS with extracted parasitics and takes each lane whose window is wider
+than 58 ps (60 ps less a margin for fill). It swaps the output driver of the bit that sets the window's wider side
+for its LVT twin, which has the same footprint and pins, so nothing moves and no wire changes. The swaps are chosen
+in one session and applied in another that does not extract, because extraction rewrites the session's wires and
+drops the router's patch shapes. In run r24 it swapped one inverter, which brought lane a5 from 62.1 to 52.5 ps.
 
 Power
 -----

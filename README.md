@@ -6,9 +6,9 @@ them per channel in 24 two-port register-file macros, schedules them into 16-byt
 credits, packs them into 256-byte flits and sends each flit as four 64-byte beats on 32 lanes of 16 bits at 750 MHz
 (`clk_tx`), with the forwarded clocks `fwd_a` and `fwd_b`. It is one flat block on ASAP7 with an L-shaped outline.
 
-![final layout of release 1.1, run r22](doc/layout.png)
+![final layout of release 1.1, run r24](doc/layout.png)
 
-The final database of release 1.1 (run r22), drawn by `make eco1-picture`: standard cells in grey, the 24
+The final database of release 1.1 (run r24), drawn by `make eco1-picture`: standard cells in grey, the 24
 register-file macros in green, the notch hatched at the lower right, and the pins on the left, top and notch edges,
 with wires, the supply mesh, taps and fill left out. Release 1.1 keeps every released cell in place, so release
 1.0's picture (`make layout-picture`, run r17) differs only by the patch's 973 cells in the free sites.
@@ -26,7 +26,8 @@ reads and waited for reads that never came, which stopped the channel's writes. 
 slot waits while an older read of its channel is unplaced, and for no other read, however many reads pass it, by
 the slot stream's order frontier (specification, "Order stamps"; interface, "Slot order"). The RTL freeze holds:
 the RTL and bench changes are the patches `eco/1.1/design.patch` and `eco/1.1/bench.patch`, which `make eco1-src`
-applies to a copy in `build/eco1/src`, and `make signoff` still builds and signs off release 1.0 as it was.
+applies to a copy in `build/eco1/src`, and `make signoff` still builds release 1.0 as it was and gives its SIGNOFF
+PASS (the target then fails on release 1.0's own-check misses, see "Release 1.0").
 
 The layout is patched, not rebuilt. `make eco1` takes release 1.0's final database as it stands, synthesizes the
 patched RTL with the released synthesis script, and finds by simulation the 88 registers whose next state changed and
@@ -42,25 +43,33 @@ unchanged gets release 1.0's wiring back, and every other signal net is routed a
 release 1.0's ECO stage routes them; the router moved 16 of the 1,481 clock nets so kept. Routing every signal net
 again, clock nets included (`ECO1_ROUTE=whole`, run r20), moved sign-off's clock figures by up to 5.1 ps, and
 holding the clock nets as special nets (`ECO1_ROUTE=held-clock`) did not converge (`runs/r22_eco1_clock_wires.rst`).
+A last stage (`eco1: tuned`) swaps the output driver of any lane whose window is wider than 58 ps at SS for its LVT
+twin in place, with no wire changed: on this layout one inverter, which brings lane a5 from 62.1 to 52.5 ps
+(`runs/r24_own_check_parasitics.rst`).
 
-**Release 1.1 gives SIGNOFF PASS** on the layout of run r22 (`runs/r22_eco1_clock_wires.rst`):
+The project's own lane and clock checks, the integration figures and the Liberty views timed pin loads only until
+run r24: `extract_parasitics` does not annotate the installed timer, and the scripts never read the SPEF back. With
+the parasitics read back, both releases miss the specification's `clk_tx` insertion delay of 350 ps at SS (release
+1.0 350.4 ps, release 1.1 351.1 ps, at the crossing FIFO's read clocks), and release 1.0 misses the lane window of
+60 ps on lane a5 (67.1 ps). Every hand-off package built before run r24, release 1.0's included, has Liberty views
+whose clock-to-output figures are 80 to 200 ps short at SS. Sign-off, which reads its own SPEF, was not affected.
+
+**Release 1.1 gives SIGNOFF PASS** on the layout of run r24 (`runs/r24_own_check_parasitics.rst`):
 `signoff run signoff/drumlin_rqp_eco1.toml --record` gave `SIGNOFF PASS drumlin_rqp_eco1: 29 passed; not
-applicable: antenna, rebuilt, levels, faults, record` (the record check wrote this layout's figures to
-`runs/signoff.csv`), and `signoff run signoff/drumlin_rqp_eco1.toml --release` then gave `SIGNOFF PASS
-drumlin_rqp_eco1: 30 passed` with the lock and the record compared; `make signoff-eco1` on the same layout gave the
-same verdict with the record passing 22 of 22 items. Its equivalence check proves the layout against the resynthesized patched
-RTL, and its `[frozen]` check keeps release 1.0's ports, pins, pin order, outline and placement: 973 cells added,
-0 removed, 7 resized in place, 0 moved, 51,091 nets rerouted, on M2 to M7 and the vias from V12 to V67. Against
-release 1.0, 44 of the 49 figures of `eco/eco1_targets.py` lie within their bars (`make signoff-eco1` runs it after
-sign-off). The other five lie outside the bar of 2 ps on the better side: sign-off's clock skew is 55.1 ps against
-release 1.0's 57.9 ps (-2.8 ps), and the port skew of `clk_core` is 28.6 / 28.6 / 29.5 ps against 32.1 / 31.3 /
-31.7 ps at SS / TT / FF (-3.4 to -2.2 ps, and so the worst port skew, -2.6 ps). The check reads "within 2 ps" both
-ways, as the target is written, and fails on them; whether a lower skew meets "the 1.0 figures hold" is for the
-requester to read, and they stay listed. The port skew of `clk_tx`, which run r20 missed by 5.1 ps, is now within
-0.3 ps of release 1.0.
+applicable: antenna, rebuilt, levels, faults, record`, and `--release` then gave `SIGNOFF PASS drumlin_rqp_eco1: 30
+passed` with the lock and the record compared. Its equivalence check proves the layout against the resynthesized
+patched RTL, and its `[frozen]` check keeps release 1.0's ports, pins, pin order, outline and placement: 973 cells
+added, 0 removed, 8 resized in place, 0 moved, 51,091 nets rerouted, on M2 to M7 and the vias from V12 to V67.
+`make signoff-eco1` fails after sign-off, for two reasons. The own clock check misses the `clk_tx` insertion delay
+(351.1 ps against 350 ps at SS). And 15 of the 49 figures of `eco/eco1_targets.py` lie outside the two-sided bar of
+2 ps against release 1.0, every one of them lower (better) than release 1.0's: sign-off's clock skew (55.1 ps
+against 57.9 ps) and the port skew of `clk_core` (2.2 to 3.4 ps lower), the own checks' `clk_core` skew and port
+register figures (2.1 to 3.6 ps lower), and lane group a's windows and lag (6.1 to 14.6 ps lower, since the lane
+nets were routed again and lane a5 was tuned). Whether a lower figure meets "the 1.0 figures hold" is for the
+requester to read, and they stay listed.
 
-The hand-off package of release 1.1 is built by `make handoff RUN=<run>` into `build/handoff/`, and that of release
-1.0 by `make handoff-1.0`. Its SDC for `func` and `shift` is standalone: it sources only the `budget.tcl` beside it,
+The hand-off package of release 1.1 is built by `make handoff RUN=<run>` into `build/handoff/` (run r24 built it
+from run r24's layout), and that of release 1.0 by `make handoff-1.0`. Its SDC for `func` and `shift` is standalone: it sources only the `budget.tcl` beside it,
 whose own `at_mean_arrival` takes the reference register that the sign-off command chose on the released layout for
 each mode and corner, once the session sets `rqp_corner` (integration notes, "Hand-off views"). The read-back loads
 the netlist, Liberty, SPEF and each packaged SDC in a plain session and compares every port's slack with the
@@ -80,34 +89,35 @@ project's SDC, which the flow and sign-off use unchanged.
 
 ## Targets and results
 
-Release 1.1, run r22 (sign-off of `signoff/drumlin_rqp_eco1.toml` and the project's own checks on the ECO layout;
-bench figures from that sign-off's bench on the patched RTL). Release 1.0's figures (run r16) are in brackets.
-Run r20's first layout of release 1.1 is in `runs/r20_eco1_layout.rst`. Every
-figure that depends on the macros' timing or power rests on their typical-only view and is an estimate.
+Release 1.1, run r24 (sign-off of `signoff/drumlin_rqp_eco1.toml` and the project's own checks on the ECO layout;
+bench figures from that sign-off's bench on the patched RTL). Release 1.0's figures are in brackets: sign-off's from
+run r16, the own checks' measured again on its layout in run r24 with parasitics read back. Run r20's first layout of
+release 1.1 is in `runs/r20_eco1_layout.rst`. Every figure that depends on the macros' timing or power rests on
+their typical-only view and is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| full flits under write-heavy traffic | at most 4.0 transmit cycles per flit | 4.000 (4.000) | r22, sign-off bench `workload` |
-| uncontended read, ingress register to lane pins | at most 16 core cycles | 10 (10) | r22, sign-off bench `idle_read` |
+| full flits under write-heavy traffic | at most 4.0 transmit cycles per flit | 4.000 (4.000) | r24, sign-off bench `workload` |
+| uncontended read, ingress register to lane pins | at most 16 core cycles | 10 (10) | r24, sign-off bench `idle_read` |
 | held writes behind 10,000 passing reads | placed (release 1.0 hangs) | both placed 23 core cycles after the limit is raised | bench `held_write_wrap`, r19 |
-| setup slack, func, SS / TT / FF | at least 0; release 1.1: +15 ps at SS, TT and FF no worse than 1.0 | +34.3 / +229.3 / +329.3 ps (+23.1 / +212.1 / +316.7) | r22, sign-off slack |
-| hold slack, func and shift, SS / TT / FF | at least +10 ps | +30.9 / +22.3 / +15.0 ps (+27.9 / +20.2 / +15.4) | r22, sign-off slack |
-| shift mode, setup SS | at least 0 | +840.6 ps (+845.5) | r22, sign-off slack |
-| clock skew per domain (registers), SS | at most 80 ps; release 1.1: within 2 ps of 1.0 | clk_core 38.9, clk_tx 14.0 ps (the same); sign-off's clock skew 55.1 ps (57.9), **2.8 ps lower, outside the two-sided bar** | r22, `scripts/clock_report.tcl` and sign-off clocks |
-| insertion delay, SS | at most 350 ps; release 1.1: within 2 ps of 1.0 | clk_core 224.2, clk_tx 289.8 ps (the same); sign-off's latency 306.0 ps (305.7) | r22, `scripts/clock_report.tcl` and sign-off clocks |
-| port registers from their domain's mean arrival, SS | within 5% of the period; release 1.1: within 2 ps of 1.0 | clk_core 28.6 of 55.6 (32.1), clk_tx 18.0 of 66.7 ps (17.7); **clk_core 3.4 ps lower at SS (2.7 at TT, 2.2 at FF), outside the two-sided bar** | r22, sign-off clocks |
-| lane bits and valid at the pins, SS / FF | within 60 ps; release 1.1: within 2 ps of 1.0 | 11.2 / 6.2 ps (the same) | r22, `scripts/lane_window.tcl` |
-| group's 16 lanes, SS / FF | within 120 ps | 14.2 / 7.9 ps (the same) | r22, `scripts/lane_window.tcl` |
-| lane lag behind the forwarded clock, SS / FF | 110 to 803 ps | 279.3 to 360.8 / 162.0 to 200.1 ps (the same) | r22, `scripts/lane_window.tcl` |
-| SLVT cells | at most 25% | 0% | r22, `scripts/slvt_share.tcl` |
-| die area, fixed outline | at most 29,600 um2 | 29,524.8 um2 (171.936 x 171.720 um) | r22, sign-off goals |
-| static IR drop per rail | at most 3% | 2.67% (2.67%) | r22, sign-off ir |
-| power, workload at TT | none set | 197.7 mW (197.6) | r22, sign-off power |
-| cells | about 48,000 | 48,414 synthesized (47,891), 62,185 placed (61,212) | r22, sign-off size and placement |
-| ECO change against release 1.0 | released cells kept in place | 973 cells added, 0 removed, 7 resized, 0 moved; 51,091 nets rerouted on M2 to M7 (V12 to V67); 1,465 of 1,493 clock nets kept as in 1.0 | r22, sign-off frozen and `eco/eco1_layers.py` |
-| DRC, LVS | clean | pass, pass | r22, sign-off decks |
-| coverage of lines and branches | at least 90% | 98.7%, 98.8% | r22, sign-off coverage |
-| mutants caught, drawn and control | at least 85%, 70% | 28 of 30, 20 of 20 (the same) | r22, sign-off mutants |
+| setup slack, func, SS / TT / FF | at least 0; release 1.1: +15 ps at SS, TT and FF no worse than 1.0 | +34.3 / +229.3 / +329.3 ps (+23.1 / +212.1 / +316.7) | r24, sign-off slack |
+| hold slack, func and shift, SS / TT / FF | at least +10 ps | +30.9 / +22.3 / +15.0 ps (+27.9 / +20.2 / +15.4) | r24, sign-off slack |
+| shift mode, setup SS | at least 0 | +840.6 ps (+845.5) | r24, sign-off slack |
+| clock skew per domain (registers), SS | at most 80 ps; release 1.1: within 2 ps of 1.0 | clk_core 59.4 (62.3), clk_tx 37.0 ps (36.9); sign-off's clock skew 55.1 ps (57.9); **clk_core 2.9 ps and sign-off's 2.8 ps lower, outside the two-sided bar** | r24, `scripts/clock_report.tcl` and sign-off clocks |
+| insertion delay, SS | at most 350 ps; release 1.1: within 2 ps of 1.0 | clk_core 335.2 (333.6), **clk_tx 351.1 ps (350.4), over the limit in both releases**; sign-off's latency 306.0 ps (305.7) | r24, `scripts/clock_report.tcl` and sign-off clocks |
+| port registers from their domain's mean arrival, SS | within 5% of the period; release 1.1: within 2 ps of 1.0 | sign-off: clk_core 28.6 of 55.6 (32.1), clk_tx 18.0 of 66.7 ps (17.7); own: clk_core 30.2 (33.8), clk_tx 19.5 (19.1); **clk_core 2.2 to 3.6 ps lower, outside the two-sided bar** | r24, sign-off clocks and `scripts/clock_report.tcl` |
+| lane bits and valid at the pins, SS / FF | within 60 ps; release 1.1: within 2 ps of 1.0 | 52.5 / 33.9 ps (**67.1** / 40.8); **group a 6.9 to 14.6 ps lower, outside the two-sided bar** | r24, `scripts/lane_window.tcl` |
+| group's 16 lanes, SS / FF | within 120 ps | 57.1 / 36.3 ps (71.1 / 43.1) | r24, `scripts/lane_window.tcl` |
+| lane lag behind the forwarded clock, SS / FF | 110 to 803 ps | 298.3 to 431.6 / 174.2 to 246.9 ps (297.2 to 444.5 / 173.5 to 250.9) | r24, `scripts/lane_window.tcl` |
+| SLVT cells | at most 25% | 0% | r24, `scripts/slvt_share.tcl` |
+| die area, fixed outline | at most 29,600 um2 | 29,524.8 um2 (171.936 x 171.720 um) | r24, sign-off goals |
+| static IR drop per rail | at most 3% | 2.67% (2.67%) | r24, sign-off ir |
+| power, workload at TT | none set | 197.7 mW (197.6) | r24, sign-off power |
+| cells | about 48,000 | 48,414 synthesized (47,891), 62,185 placed (61,212) | r24, sign-off size and placement |
+| ECO change against release 1.0 | released cells kept in place | 973 cells added, 0 removed, 8 resized, 0 moved; 51,091 nets rerouted on M2 to M7 (V12 to V67); 1,465 of 1,493 clock nets kept as in 1.0 | r24, sign-off frozen and `eco/eco1_layers.py` |
+| DRC, LVS | clean | pass, pass | r24, sign-off decks |
+| coverage of lines and branches | at least 90% | 98.7%, 98.8% | r24, sign-off coverage |
+| mutants caught, drawn and control | at least 85%, 70% | 28 of 30, 20 of 20 (the same) | r24, sign-off mutants |
 
 ## Release 1.0
 
@@ -117,15 +127,18 @@ signoff/drumlin_rqp.toml --release` on that layout gave `SIGNOFF PASS drumlin_rq
 `runs/signoff.csv` and its targets table in `runs/r16_closure.rst`. At the start of run r19, `make signoff` rebuilt it
 once more from the frozen scripts and gave `SIGNOFF PASS drumlin_rqp: 29 passed` with the record check passing 22
 of 22 items. Its sign-off configuration now takes the design-specific part from `signoff/drumlin_rqp.design.toml`,
-which release 1.1's configuration includes too.
+which release 1.1's configuration includes too. Its own checks, measured again in run r24 with parasitics read back,
+miss the `clk_tx` insertion delay (350.4 ps) and lane a5's window (67.1 ps) at SS, so `make signoff` now ends with
+a failure after sign-off (`runs/r24_own_check_parasitics.rst`).
 
 ## Status
 
-Release 1.0 is **signed off** (see above). Release 1.1 gives SIGNOFF PASS on run r22's layout, and its `--release` run passed;
-five of its own clock figures against release 1.0 lie outside their two-sided bar, all on the better side (see
-"Release 1.1"). Run r21's fresh clone, pulled to commit f78367a, rebuilt run r22's ECO byte-identically, gave
-SIGNOFF PASS with the record compared and built the hand-off package (run r23); its release 1.0 stages were those it
-had built from an empty folder in run r21.
+Release 1.0 is **signed off** by the sign-off command (see "Release 1.0"), but run r24 found that its own checks had
+timed without wire parasitics: measured again, it misses the `clk_tx` insertion delay (350.4 ps against 350 ps) and
+the window of lane a5 (67.1 ps against 60 ps) at SS, and its hand-off Liberty views are short. Its layout stays
+frozen as released. Release 1.1 gives SIGNOFF PASS on run r24's layout, and its `--release` run passed; it meets the
+lane windows, misses the `clk_tx` insertion delay by 1.1 ps, and 15 of its figures against release 1.0 lie outside
+their two-sided bar, all on the better side (see "Release 1.1").
 
 **RTL freeze** is declared at commit 6528612, and **the layout scripts freeze** at release 1.0. A change to the
 released block is an ECO: a script on the released database, with any RTL or test change as a patch in `eco/` that
@@ -135,30 +148,41 @@ Closed: the specification and review table, the protocol models, the full-size R
 the constraints by mode, the flow from synthesis to GDS with a fixed outline, scan, clock trees, port buffers, 70
 spare groups and a post-route ECO stage, the hand-off package with its manifest and read-back, the integration notes
 with a generated pin map, and the project's own checks (lane window, clocks, SLVT and utilization, scan shift,
-four-state simulation, floorplan and spare cells). For release 1.1: the order-frontier patch with its bench run and
-model, the fresh review (design review E1 to E8), the ECO stages on the released database, the ECO layout's
-sign-off (runs r20 and r22), a route that keeps the clock nets' wires (run r22), and the standalone hand-off SDC. A
-fresh clone gave SIGNOFF PASS for `make signoff-eco1` with the record compared, on run r20's layout (run r21).
+four-state simulation, floorplan and spare cells), which read extracted parasitics since run r24. For release 1.1:
+the order-frontier patch with its bench run and model, the fresh review (design review E1 to E8), the ECO stages on
+the released database, the ECO layout's sign-off (runs r20, r22 and r24), a route that keeps the clock nets' wires
+(run r22), the lane tuning stage (run r24), and the standalone hand-off SDC. A fresh clone gave SIGNOFF PASS for
+`make signoff-eco1` with the record compared, on run r20's layout (run r21).
 
 Open:
-- Release 1.1's clock figures against release 1.0 (run r22): sign-off's clock skew is 2.8 ps lower and the port
-  skew of `clk_core` 2.2 to 3.4 ps lower than release 1.0's, outside the two-sided bar of 2 ps that
-  `eco/eco1_targets.py` applies as the target is written; `make signoff-eco1` therefore ends with a failure after
-  SIGNOFF PASS. Run r20's layout missed the same bar the other way (clock skew +2.3 ps, `clk_tx` port skew +5.1 ps),
-  which the clock-keeping route of run r22 closed.
-- Run r22's layout was rebuilt in run r21's clone (run r23), whose release 1.0 stages came from its own empty-folder
-  build of run r21; a second clone from an empty folder was not run for it.
+- The `clk_tx` insertion delay at SS is 351.1 ps (release 1.0: 350.4 ps) against the specification's 350 ps, at the
+  read clocks of the crossing FIFO's macros `u_beat7` and `u_beat6`; the lane registers end at 347.0 ps. Every
+  clock cell is LVT already, so no in-place swap shortens the path, and a fix needs cells moved and nets routed
+  again (pending row `clk_tx_insertion`). Not attempted in this release.
+- Release 1.1's figures against release 1.0 (run r24): 15 of 49 lie outside the two-sided bar of 2 ps that
+  `eco/eco1_targets.py` applies as the target is written, all lower than release 1.0's (sign-off's clock skew 2.8
+  ps, `clk_core` port skew and the own checks' `clk_core` skew and port register figures 2.1 to 3.6 ps, lane group
+  a's windows and lag 6.1 to 14.6 ps); `make signoff-eco1` therefore fails after SIGNOFF PASS. Run r20's layout
+  missed the same bar the other way (clock skew +2.3 ps, `clk_tx` port skew +5.1 ps), which the clock-keeping route
+  of run r22 closed.
+- The fresh clone of run r25 (empty build folder, this README's scripts) is listed in `runs/runs.csv` with its
+  outcome; run r23 rebuilt run r22's layout in run r21's clone.
 - The held-wire route of the changed nets did not converge (`runs/r19_eco1.rst`), nor did holding the clock nets
   as special nets (`runs/r22_eco1_clock_wires.rst`): the router keeps no corner spacing to a special net's wires.
   The ECO routes every signal net but the clock nets again.
 - Where the repair on extracted wires changes something, the clock nets keep the wires that the repair session's
-  extraction rewrote, without the router's patches; run r22 needed no such repair, so this was not exercised.
+  extraction rewrote, without the router's patches; runs r22 and r24 needed no such repair, so this was not
+  exercised.
 - `eco/route_held.tcl` and `eco/eco1_reroute.tcl` share six lines (the clock nets' setup); merging them changes
   the route stage's inputs and so its stamp, and waits for the next change of the route.
-- The project's own pending row `lane_lag_aim`: the lane lag at SS starts at 279.3 ps, inside the PHY's window of
+- The project's own pending row `lane_lag_aim`: the lane lag at SS starts at 298.3 ps, inside the PHY's window of
   110 to 803 ps but below the plan's aim of 320 ps. The row `write_after_read_limit` is gone with release 1.1's RTL.
 
 Known weaknesses:
+- Until run r24 the own lane and clock checks, the integration figures, the flow's timing reports and the Liberty
+  views timed without wire parasitics, so every such figure in the records of runs r07 to r23 is too small, and
+  the hand-off packages built before run r24 carry short clock-to-output figures. The figures above and in the
+  integration notes are from run r24.
 - The ECO reroutes every signal net but the clock nets, because neither the installed detailed router's
   incremental mode (release 1.0) nor the held-wire method (release 1.1) routed the changed nets clean with the other
   wires kept. A metal-only change on the released database still needs other means to hold wires.
@@ -193,11 +217,12 @@ Known weaknesses:
 | `make check-floorplan` | holds the placed design to the floorplan, scan and spare-cell targets |
 | `make routed`, `make eco`, `make final`, `make views` | scan, clock trees, routing, the post-route ECO, GDS and the views |
 | `make own-checks` | lane window, clock trees, SLVT share and utilization, scan shift on the final layout |
-| `make signoff` | the whole flow from a clean checkout, then `signoff` and the project's own checks |
+| `make annotation-test` | the parasitics check of the own checks, on a session that never read its SPEF back (must report the fault) |
+| `make signoff` | the whole flow from a clean checkout, the project's own checks, then `signoff`; fails if either fails |
 | `make eco1-src`, `make bench-eco1`, `make xcheck-eco1` | release 1.1's patched copy, its bench and four-state simulation |
 | `make bench-eco1-base` | the new run on the release 1.0 RTL, which must fail |
 | `make model-write-order` | the write order model: the 1.1 rule passes and the 1.0 rule fails (needs `rumur`) |
-| `make eco1`, `make eco1-final`, `make eco1-views`, `make eco1-own-checks` | release 1.1's ECO stages, GDS, views and own checks |
+| `make eco1`, `make eco1-final`, `make eco1-views`, `make eco1-own-checks` | release 1.1's ECO stages (lane tuning last), GDS, views and own checks |
 | `make signoff-eco1` | all of release 1.1 from a clean checkout, then `signoff` on its configuration and release 1.1's targets against release 1.0 (`eco/eco1_targets.py`) |
 | `make eco1-wiring`, `make eco1-reference` | release 1.1's wiring against release 1.0; release 1.0's figures for the targets (`eco/1.0_figures.csv`, generated) |
 | `make handoff RUN=<run>`, `make handoff-1.0 RUN=<run>` | the hand-off package of release 1.1 or 1.0, with its manifest, read back |
