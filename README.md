@@ -136,9 +136,9 @@ a failure after sign-off (`runs/r24_own_check_parasitics.rst`).
 Release 1.0 is **signed off** by the sign-off command (see "Release 1.0"), but run r24 found that its own checks had
 timed without wire parasitics: measured again, it misses the `clk_tx` insertion delay (350.4 ps against 350 ps) and
 the window of lane a5 (67.1 ps against 60 ps) at SS, and its hand-off Liberty views are short. Its layout stays
-frozen as released. Release 1.1 gives SIGNOFF PASS on run r24's layout, and its `--release` run passed; it meets the
-lane windows, misses the `clk_tx` insertion delay by 1.1 ps, and 15 of its figures against release 1.0 lie outside
-their two-sided bar, all on the better side (see "Release 1.1").
+frozen as released. Release 1.1 gives SIGNOFF PASS on run r24's layout, also rebuilt from a fresh clone (run r25),
+and its `--release` run passed; it meets the lane windows, misses the `clk_tx` insertion delay by 1.1 ps, and 15 of
+its figures against release 1.0 lie outside their two-sided bar, all on the better side (see "Release 1.1").
 
 **RTL freeze** is declared at commit 6528612, and **the layout scripts freeze** at release 1.0. A change to the
 released block is an ECO: a script on the released database, with any RTL or test change as a patch in `eco/` that
@@ -151,8 +151,9 @@ with a generated pin map, and the project's own checks (lane window, clocks, SLV
 four-state simulation, floorplan and spare cells), which read extracted parasitics since run r24. For release 1.1:
 the order-frontier patch with its bench run and model, the fresh review (design review E1 to E8), the ECO stages on
 the released database, the ECO layout's sign-off (runs r20, r22 and r24), a route that keeps the clock nets' wires
-(run r22), the lane tuning stage (run r24), and the standalone hand-off SDC. A fresh clone gave SIGNOFF PASS for
-`make signoff-eco1` with the record compared, on run r20's layout (run r21).
+(run r22), the lane tuning stage (run r24), and the standalone hand-off SDC. A fresh clone with an empty build
+folder rebuilt release 1.0 and run r24's release 1.1 layout byte-identically, gave SIGNOFF PASS for `make
+signoff-eco1` with the record compared, and built the hand-off package (run r25, `runs/r25_eco1_clone.rst`).
 
 Open:
 - The `clk_tx` insertion delay at SS is 351.1 ps (release 1.0: 350.4 ps) against the specification's 350 ps, at the
@@ -165,8 +166,6 @@ Open:
   a's windows and lag 6.1 to 14.6 ps); `make signoff-eco1` therefore fails after SIGNOFF PASS. Run r20's layout
   missed the same bar the other way (clock skew +2.3 ps, `clk_tx` port skew +5.1 ps), which the clock-keeping route
   of run r22 closed.
-- The fresh clone of run r25 (empty build folder, this README's scripts) is listed in `runs/runs.csv` with its
-  outcome; run r23 rebuilt run r22's layout in run r21's clone.
 - The held-wire route of the changed nets did not converge (`runs/r19_eco1.rst`), nor did holding the clock nets
   as special nets (`runs/r22_eco1_clock_wires.rst`): the router keeps no corner spacing to a special net's wires.
   The ECO routes every signal net but the clock nets again.
@@ -179,6 +178,9 @@ Open:
   110 to 803 ps but below the plan's aim of 320 ps. The row `write_after_read_limit` is gone with release 1.1's RTL.
 
 Known weaknesses:
+- The TT Liberty view's fall arc of `fwd_a` and `fwd_b` against their own rising edge differed between two builds
+  from identical inputs (-19.0 and +3.4 ps at the smallest load, runs r24 and r25); every other arc, and the SS
+  and FF views, were identical.
 - Until run r24 the own lane and clock checks, the integration figures, the flow's timing reports and the Liberty
   views timed without wire parasitics, so every such figure in the records of runs r07 to r23 is too small, and
   the hand-off packages built before run r24 carry short clock-to-output figures. The figures above and in the
