@@ -7,7 +7,10 @@ ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := $(sort $(wildcard eco/1.1/*.patch))
 ECO1_COPIED := rtl tb tests model macros design.json
 ECO1_RUN := FLOW_OUT=$(ECO1) THREADS=$(BACKEND_THREADS) $(OPENROAD)
-ECO1_MAKE := $(MAKE) --no-print-directory FLOW_OUT=$(ECO1)
+# the tuned stage may swap clock cells for SLVT twins, so it and every session that reads its layout read the SLVT
+# views too; the stages before it read LVT and RVT, as released
+ECO1_VT := L R SL
+ECO1_MAKE := $(MAKE) --no-print-directory FLOW_OUT=$(ECO1) VT_TAGS="$(ECO1_VT)"
 # held nets that the router may route again where they block a changed net, each listed in the report
 ECO1_RELEASE := 30
 # held: the changed nets routed with every other wire held, in a scratch session where they are special nets;
@@ -120,12 +123,13 @@ $(ECO1)/stamps/repair_routed: $(ECO1)/repaired/$(DESIGN).odb FORCE
 $(ECO1)/repair_routed/$(DESIGN).odb: $(ECO1)/stamps/repair_routed
 	$(call eco1_step,repair_routed,$(call eco1_route,$(ECO1)/repaired/$(DESIGN).odb,$(ECO1)/repair_routed))
 
-# lane output drivers swapped in place for their LVT twins where a lane's window is too wide
+# in place: clock cells swapped for their SLVT twins where a clock's insertion delay is too long, and lane output
+# drivers for their LVT twins where a lane's window is too wide
 $(ECO1)/stamps/tuned: $(ECO1)/repair_routed/$(DESIGN).odb FORCE
-	$(call eco1_stamp,tuned,eco/eco1_tune.tcl flow/annotate.tcl scripts/lane_procs.tcl $(OPEN_TCL) flow/settings.tcl $(CONSTRAINTS) $<)
+	$(call eco1_stamp,tuned,eco/eco1_tune.tcl flow/annotate.tcl scripts/lane_procs.tcl $(OPEN_TCL) flow/settings.tcl $(CONSTRAINTS) $<,$(ECO1_VT))
 $(ECO1)/tuned/$(DESIGN).odb: $(ECO1)/stamps/tuned
-	$(call eco1_step,tuned,ECO1_STAGE_IN=repair_routed ECO1_STAGE_OUT=tuned ECO1_TUNE_STEP=choose $(ECO1_RUN) eco/eco1_tune.tcl)
-	$(call eco1_step,tuned_apply,ECO1_STAGE_IN=repair_routed ECO1_STAGE_OUT=tuned ECO1_TUNE_STEP=apply $(ECO1_RUN) eco/eco1_tune.tcl)
+	$(call eco1_step,tuned,VT_TAGS="$(ECO1_VT)" ECO1_STAGE_IN=repair_routed ECO1_STAGE_OUT=tuned ECO1_TUNE_STEP=choose $(ECO1_RUN) eco/eco1_tune.tcl)
+	$(call eco1_step,tuned_apply,VT_TAGS="$(ECO1_VT)" ECO1_STAGE_IN=repair_routed ECO1_STAGE_OUT=tuned ECO1_TUNE_STEP=apply $(ECO1_RUN) eco/eco1_tune.tcl)
 	mkdir -p $(ECO1)/eco && cp $@ $(ECO1)/eco/$(DESIGN).odb
 
 # fill, final database, netlist, GDS and spare list by the released finishing script; views and own checks alike.

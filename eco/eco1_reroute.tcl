@@ -31,14 +31,7 @@ if {$unrouted == 0} {
 set restored {}
 set bare {}
 if {$keep_clock} {
-  foreach net [$block getNets] {
-    if {![signal_net $net]} continue
-    if {[$net getSigType] eq "CLOCK"} {
-      if {[$net getWire] eq "NULL" && [terminal_count $net] >= 2} { lappend bare $net }
-    } elseif {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  lassign [clear_unclocked_wires $block] cleared bare
   file mkdir $stage_out/restore
   set restored [restore_clock_wiring $block $::env(ECO_KEEP_CLOCK_FROM) $stage_out/restore $bare]
   puts "eco1: [llength $restored] of [llength $bare] clock nets without wires given release 1.0's wiring"

@@ -2,17 +2,33 @@ source [file join [file dirname [info script]] .. flow open.tcl]
 source [file join [file dirname [info script]] .. flow annotate.tcl]
 source [file join $root scripts lane_procs.tcl]
 
-# Lanes whose window is wider than the specification's 60 ps at SS get their latest bit's output driver swapped
-# for its LVT twin. The twin has the same footprint and pins, so nothing moves and no wire changes. The margin
-# keeps the lane inside its window once fill is placed.
+# Two kinds of in-place swap, each for a twin of the same footprint and pins, so that nothing moves and no wire
+# changes:
+# - a clock whose latest register or macro clock pin lies later than the insertion aim at SS gets the last clock
+#   cell ahead of that pin swapped for its SLVT twin, deepest first, so that as few other pins as possible move;
+# - a lane whose window is wider than the specification's 60 ps at SS gets its latest bit's output driver swapped
+#   for its LVT twin.
+# The aims keep 2 ps of the specification's limits (350 ps of insertion, 60 ps of window) for fill.
+set insertion_aim 348.0
 set lane_spread_aim 58.0
+set clock_faster {R L SL}
 set faster {R L}
+set periods {clk_core 1111.0 clk_tx 1333.0}
+
+# the cell libraries of every flavour that this session's settings name (VT_TAGS): the swaps' twins may be of a
+# flavour that the database read from the last stage does not hold yet
+proc read_missing_lefs {} {
+  foreach lef $::cell_lefs {
+    if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} { read_lef $lef }
+  }
+}
 
 set stage_in $::env(ECO1_STAGE_IN)
 set stage_name $::env(ECO1_STAGE_OUT)
 set stage_out $out/$stage_name
 file mkdir $stage_out
 read_db $out/$stage_in/$design_name.odb
+read_missing_lefs
 
 # Extraction reorders every wire and drops the router's patches, so the swaps are chosen in one session and
 # applied in a second one that never extracts.
@@ -43,6 +59,58 @@ annotate_extracted $stage_out/SS.spef
 set ::clock_tree_built 1
 read_constraints func
 
+# a cell swapped for its twin in the timer's session; a twin without Liberty or layout is an error, not a warning
+proc swap_cell {name twin} {
+  set lib_cell [get_lib_cells -quiet */$twin]
+  if {[llength $lib_cell] != 1 || [[ord::get_db] findMaster $twin] eq "NULL"} {
+    error "eco1_tune: $twin has no Liberty or no layout in this session (VT_TAGS '$::vt_tags')"
+  }
+  replace_cell [get_cells $name] $lib_cell
+  set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+  if {$master ne $twin} { error "eco1_tune: $name is still a $master after the swap to $twin" }
+}
+
+# a cell's faster twin in the list of flavours ("" where there is none)
+proc twin_of {master order} {
+  if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem vt]} { error "eco1_tune: $master has no threshold voltage suffix" }
+  set index [lsearch -exact $order $vt]
+  expr {$index < 0 || $index == [llength $order] - 1 ? "" : "$stem[lindex $order [expr {$index + 1}]]"}
+}
+
+# late rising arrivals at the register and macro clock pins of one clock, as the clock check reads them
+proc clock_arrivals {clock} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock} continue
+    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  if {![dict size $arrivals]} { error "eco1_tune: no clock pins of $clock" }
+  return $arrivals
+}
+
+# the database instances of the clock cells that drive a clock pin, nearest first, back to the port or to a cell
+# with more than one clock input
+proc clock_path_cells {pin} {
+  set cells {}
+  set current [get_pins $pin]
+  while {[llength $cells] < 100} {
+    set net [get_nets -quiet -of_objects $current]
+    if {$net eq ""} break
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} break
+    set cell [get_cells -of_objects [lindex $drivers 0]]
+    lappend cells [sta::sta_to_db_inst $cell]
+    set inputs {}
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[llength [get_property $input clocks]]} { lappend inputs $input }
+    }
+    if {[llength $inputs] != 1} break
+    set current [lindex $inputs 0]
+  }
+  return $cells
+}
+
 # the driver of a port's net and its faster twin ("" where there is none)
 proc faster_twin {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
@@ -51,18 +119,51 @@ proc faster_twin {port} {
   if {[llength $drivers] != 1} { error "eco1_tune: $port has [llength $drivers] drivers" }
   set inst [lindex $drivers 0]
   set master [[$inst getMaster] getName]
-  if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem vt]} { error "eco1_tune: $master has no threshold voltage suffix" }
-  set index [lsearch -exact $::faster $vt]
-  set twin [expr {$index < 0 || $index == [llength $::faster] - 1 ? "" : "$stem[lindex $::faster [expr {$index + 1}]]"}]
-  list [$inst getName] $master $twin
+  list [$inst getName] $master [twin_of $master $::faster]
 }
 
 set report [open $out/reports/eco1_tune.txt w]
-puts $report "stage $stage_name from $stage_in, corner SS, extracted parasitics, lane windows aimed at $lane_spread_aim ps"
+puts $report "stage $stage_name from $stage_in, corner SS, extracted parasitics, insertion aimed at $insertion_aim ps,\
+  lane windows at $lane_spread_aim ps"
+set swaps {}
+set clock_swapped 0
+set clock_left 0
+puts $report [format "%-9s %9s %9s  %-40s %-26s %-26s %s" clock before after pin cell from to]
+foreach clock [dict keys $periods] {
+  set arrivals [clock_arrivals $clock]
+  set before [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set latest $before
+  set tried {}
+  while {$latest > $insertion_aim} {
+    set pin [lindex [lsort -real -decreasing -stride 2 -index 1 $arrivals] 0]
+    set chosen ""
+    foreach inst [clock_path_cells $pin] {
+      if {[$inst getName] in $tried} continue
+      set master [[$inst getMaster] getName]
+      set twin [twin_of $master $clock_faster]
+      if {$twin ne ""} {
+        set chosen [$inst getName]
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      puts $report [format "%-9s %9.1f %9.1f  %-40s %s" $clock $before $latest $pin "none left"]
+      incr clock_left
+      break
+    }
+    swap_cell $chosen $twin
+    lappend swaps [list $chosen $master $twin]
+    lappend tried $chosen
+    set arrivals [clock_arrivals $clock]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    puts $report [format "%-9s %9.1f %9.1f  %-40s %-26s %-26s %s" $clock $before $latest $pin $chosen $master $twin]
+    incr clock_swapped
+  }
+}
+puts $report "$clock_swapped clock cells swapped, $clock_left clocks left over the aim"
 puts $report [format "%-6s %-5s %9s %9s  %-18s %-28s %-22s %s" group lane before after port cell from to]
 set swapped 0
 set left 0
-set swaps {}
 foreach group {a b} {
   for {set lane 0} {$lane < 16} {incr lane} {
     set ports [lane_ports $group $lane]
@@ -82,7 +183,7 @@ foreach group {a b} {
         incr left
         break
       }
-      replace_cell [get_cells $cell] [get_lib_cells */$twin]
+      swap_cell $cell $twin
       lappend swaps [list $cell $master $twin]
       lappend tried $cell
       set spread [lane_spread [lmap bit $ports { pin_arrival $bit min }] [lmap bit $ports { pin_arrival $bit max }]]

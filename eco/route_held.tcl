@@ -256,15 +256,7 @@ set cleared 0
 set restored {}
 set bare {}
 if {$keep eq "clock"} {
-  foreach net [$block getNets] {
-    if {![signal_net $net]} continue
-    if {[$net getSigType] eq "CLOCK"} {
-      if {[$net getWire] eq "NULL" && [terminal_count $net] >= 2} { lappend bare $net }
-    } elseif {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
+  lassign [clear_unclocked_wires $block] cleared bare
   set restored [restore_clock_wiring $block $::env(ROUTE_HELD_FROM) $work $bare]
   puts "route_held: clock nets held; $cleared other nets' wires removed, [llength $restored] of [llength $bare]\
     clock nets without wires given the released wiring"

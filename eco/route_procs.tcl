@@ -71,6 +71,23 @@ proc splice {nets def_file work} {
   odb::delete_dbWireEncoder $encoder
 }
 
+# Every signal net but the clock nets (signal type CLOCK, which the tree builder gives them) loses its wires.
+# Returns the number of nets cleared and the clock nets of two or more pins left without wires.
+proc clear_unclocked_wires {block} {
+  set cleared 0
+  set bare {}
+  foreach net [$block getNets] {
+    if {![signal_net $net]} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      if {[$net getWire] eq "NULL" && [terminal_count $net] >= 2} { lappend bare $net }
+    } elseif {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  list $cleared $bare
+}
+
 # Clock nets (signal type CLOCK, which the tree builder gives them) without wires get release 1.0's wiring from
 # its DEF where their connections and cells are unchanged (eco/route_held.py restore). Returns the nets restored.
 proc restore_clock_wiring {block from_def work bare} {

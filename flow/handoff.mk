@@ -8,8 +8,8 @@ HANDOFF_JOBS ?= 4
 # release 1.1: views of the ECO layout in $(ECO1).
 # The -o keeps the lane reports from rebuilding the ECO layout through the stamps of the released flow.
 handoff: eco1-final eco1-views
-	@$(MAKE) --no-print-directory FLOW_OUT=$(ECO1) -o $(ECO1)/final/$(DESIGN).odb lane-report
-	@$(MAKE) --no-print-directory FLOW_OUT=$(ECO1) handoff-package
+	@$(ECO1_MAKE) -o $(ECO1)/final/$(DESIGN).odb lane-report
+	@$(ECO1_MAKE) handoff-package
 
 # release 1.0: views of the final database in $(FLOW_OUT)
 handoff-1.0: final views lane-report

@@ -6,6 +6,9 @@ set lib_dir $platform_dir/lib/NLDM
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
 set vt_tags {L R}
+# release 1.1's tuned stage may swap clock buffers for their SLVT twins, so the sessions that read its layout set
+# VT_TAGS to "L R SL"; every other session, release 1.0's included, reads LVT and RVT only
+if {[info exists ::env(VT_TAGS)]} { set vt_tags $::env(VT_TAGS) }
 set cell_lefs {}
 foreach vt $vt_tags { lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 set macro_lefs {}
