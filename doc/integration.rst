@@ -131,7 +131,7 @@ equals the arrival that sign-off reports for each domain (280.3 and 306.0 ps at 
 within 5.2 ps of release 1.1's (``clk_core`` late mean 297.9 ps at SS, ``clk_tx`` maximum 350.4 ps). Figures
 published before run r24 were timed without wire parasitics and are 20 to 110 ps short.
 
-.. list-table:: Clock arrivals, release 1.1, run r24 (ps)
+.. list-table:: Clock arrivals, release 1.1, run r26 (ps)
    :header-rows: 1
 
    * - figure
@@ -149,11 +149,11 @@ published before run r24 were timed without wire parasitics and are 20 to 110 ps
    * - ``clk_tx``, mean arrival for the budgets
      - 306.0
      - 225.3
-     - 178.6
+     - 178.7
    * - ``clk_tx``, late arrival, min / mean / max
-     - 314.1 / 327.5 / 351.1
-     - 229.0 / 240.7 / 261.7
-     - 179.6 / 190.5 / 210.8
+     - 314.1 / 327.5 / 347.2
+     - 229.0 / 240.7 / 258.9
+     - 179.6 / 190.6 / 208.4
    * - ``clk_tx`` to ``fwd_a``, early / late
      - 62.2 / 71.5
      - 41.2 / 47.1
@@ -163,7 +163,9 @@ published before run r24 were timed without wire parasitics and are 20 to 110 ps
      - 41.3 / 47.2
      - 29.6 / 33.7
 
-Each clock's skew over its registers was 59.4 ps (``clk_core``) and 37.0 ps (``clk_tx``) at SS in that run.
+Each clock's skew over its registers was 59.4 ps (``clk_core``) and 33.1 ps (``clk_tx``) at SS in that run. The
+``clk_tx`` maximum lies at the crossing FIFO's read clocks, whose four latest buffers release 1.1 swapped for their
+SLVT twins (run r26); every other figure of the table moved by at most 0.1 ps against run r24.
 
 Timing model
 ------------
@@ -227,6 +229,9 @@ sign-off command chose on the released layout. That pin differs by corner and by
 If ``rqp_corner`` is unset or names another corner, ``read_sdc`` stops with an error that says so. The packaged SDC
 files must keep their names, and the pins hold only for the netlist of the same hand-off. Neighbours that source the
 packaged ``budget.tcl`` get this ``at_mean_arrival`` as well, so they must not call it for their own clocks.
+
+Release 1.1's netlist holds four SLVT cells (the crossing FIFO's tuned read-clock buffers) among LVT and RVT
+cells, so a session that times the netlist flat must read the kit's SLVT libraries too; release 1.0's holds none.
 
 The hand-off targets read the packaged netlist, SPEF and SDC with the kit's libraries in an OpenROAD session that
 loads no file of the sign-off command, with ``rqp_corner`` set to the session's corner, and repeat the session with

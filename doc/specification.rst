@@ -402,8 +402,9 @@ three such leaves is split in two on the same input net. This brought the worst 
 Macro clock pins are taken off the tree builder's macro tree and hung on the register tree. Registers on port paths
 lie within 5% of the period of their domain's mean arrival. ``fwd_a`` and ``fwd_b`` are driven from the ``clk_tx``
 port by one buffer each at the notch corner, outside the tree. With extracted parasitics (run r24) the ``clk_tx``
-tree reaches 347.0 ps at the lane registers and 351.1 ps at the crossing FIFO's read clocks at SS, so the latest
-macro clocks lie 1.1 ps over the insertion limit.
+tree reaches 347.0 ps at the lane registers and 351.1 ps at the crossing FIFO's read clocks at SS in release 1.1's
+routed layout (release 1.0: 350.4 ps), over the insertion limit. Release 1.1's tuned stage swaps the read-clock
+buffers of four FIFO macros for their SLVT twins, which brings the latest ``clk_tx`` arrival to 347.2 ps (run r26).
 
 The lane output registers sit at the leaves of the ``clk_tx`` tree, so lane data lags its forwarded clock at the pins
 by the tree's insertion delay plus the clock-to-output delay, less the forwarded buffer's delay. The PHY needs the
@@ -526,11 +527,20 @@ nets exactly as in release 1.0 (the 12 leaves that new registers joined, and 16 
 clock figures lie within 0.3 ps of release 1.0's for ``clk_tx`` and up to 3.4 ps lower for ``clk_core``. Run r20,
 which routed the clock nets again with the rest, had moved them by up to 5.1 ps.
 
-The last stage times the routed database at SS with extracted parasitics and takes each lane whose window is wider
-than 58 ps (60 ps less a margin for fill). It swaps the output driver of the bit that sets the window's wider side
-for its LVT twin, which has the same footprint and pins, so nothing moves and no wire changes. The swaps are chosen
-in one session and applied in another that does not extract, because extraction rewrites the session's wires and
-drops the router's patch shapes. In run r24 it swapped one inverter, which brought lane a5 from 62.1 to 52.5 ps.
+The last stage times the routed database at SS with extracted parasitics and swaps cells for twins of the same
+footprint and pins, so nothing moves and no wire changes. First, for each clock whose latest register or macro clock
+pin lies later than 348 ps (the insertion limit less a margin for fill), it walks back from that pin through the
+clock cells and swaps the nearest one that has a faster twin (RVT to LVT, LVT to SLVT), so that as few other pins as
+possible move, and repeats until the latest pin meets the aim or no cell is left. Then it takes each lane whose window
+is wider than 58 ps (60 ps less the same margin) and swaps the output driver of the bit that sets the window's wider
+side for its LVT twin. The swaps are chosen in one session and applied in another that does not extract, because
+extraction rewrites the session's wires and drops the router's patch shapes. This stage and every session that reads
+its layout (finishing, views, own checks, hand-off) read the SLVT views as well as LVT and RVT (``VT_TAGS``); the
+stages before it, and release 1.0, read LVT and RVT only. A twin that the session has no views for stops the stage.
+In run r26 it swapped the ``BUFx12f`` read-clock buffers of the crossing FIFO's macros ``u_beat7``, ``u_beat6``,
+``u_beat0`` and ``u_beat1`` for their SLVT twins, which brought the ``clk_tx`` insertion delay from 351.1 to 347.2 ps,
+now set by the lane registers, and one inverter, which brought lane a5 from 62.3 to 52.8 ps (run r24: 62.1 to 52.5
+ps, before the clock swaps). Sign-off's setup and hold slack did not change.
 
 Power
 -----
