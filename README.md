@@ -143,10 +143,10 @@ a failure after sign-off (`runs/r24_own_check_parasitics.rst`).
 Release 1.0 is **signed off** by the sign-off command (see "Release 1.0"), but run r24 found that its own checks had
 timed without wire parasitics: measured again, it misses the `clk_tx` insertion delay (350.4 ps against 350 ps) and
 the window of lane a5 (67.1 ps against 60 ps) at SS, and its hand-off Liberty views are short. Its layout stays
-frozen as released. Release 1.1 gives SIGNOFF PASS on run r26's layout, built from an empty build folder, and its
-`--release` run passed; every own check passes on it, the lane windows and the `clk_tx` insertion delay included,
-and 18 of its figures against release 1.0 lie outside their two-sided bar, all on the better side (see "Release
-1.1").
+frozen as released. Release 1.1 gives SIGNOFF PASS on run r26's layout, rebuilt byte-identically from a fresh clone
+(run r27), and its `--release` run passed; every own check passes on it, the lane windows and the `clk_tx` insertion
+delay included, and 18 of its figures against release 1.0 lie outside their two-sided bar, all on the better side
+(see "Release 1.1").
 
 **RTL freeze** is declared at commit 6528612, and **the layout scripts freeze** at release 1.0. A change to the
 released block is an ECO: a script on the released database, with any RTL or test change as a patch in `eco/` that
@@ -162,8 +162,10 @@ the released database, the ECO layout's sign-off (runs r20, r22, r24 and r26), a
 (run r22), the tuned stage for lane windows (run r24) and for the `clk_tx` insertion delay (run r26, pending row
 `clk_tx_insertion` closed), and the standalone hand-off SDC. A fresh clone with an empty build folder rebuilt
 release 1.0 and run r24's release 1.1 layout byte-identically, gave SIGNOFF PASS for `make signoff-eco1` with the
-record compared, and built the hand-off package (run r25, `runs/r25_eco1_clone.rst`); run r26 rebuilt both releases
-from an empty build folder on a new machine (`runs/r26_clock_tuning.rst`).
+record compared, and built the hand-off package (run r25, `runs/r25_eco1_clone.rst`). With the clock tuning, a fresh
+clone of commit a617ead rebuilt release 1.0 and run r26's release 1.1 layout and views byte-identically, gave SIGNOFF
+PASS for `make signoff-eco1` with the record compared and every own check passing, and built the hand-off package
+(run r27, `runs/r27_eco1_clone.rst`).
 
 Open:
 - Release 1.1's figures against release 1.0 (run r26): 18 of 49 lie outside the two-sided bar of 2 ps that
