@@ -10,7 +10,7 @@ all: placed
 
 help:
 	@echo "targets: sim bench xcheck model synth floorplan placed check-floorplan signoff-early routed eco final views own-checks handoff-1.0 pin-map integration-figures layout-picture signoff clean"
-	@echo "release 1.1: eco1-src bench-eco1 bench-eco1-base xcheck-eco1 model-write-order eco1-synth eco1-patch eco1 eco1-final eco1-views eco1-own-checks eco1-wiring signoff-eco1 handoff eco1-picture eco1-pin-map eco1-integration-figures"
+	@echo "release 1.1: eco1-src bench-eco1 bench-eco1-base xcheck-eco1 model-write-order eco1-synth eco1-patch eco1 eco1-final eco1-views eco1-own-checks eco1-scan-check eco1-wiring signoff-eco1 handoff eco1-picture eco1-pin-map eco1-integration-figures"
 
 include tb/bench.mk
 include model/murphi/model.mk

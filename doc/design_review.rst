@@ -130,7 +130,8 @@ changes during traffic with 8,192 and 8,193 passing reads, a read pair placed in
 numbers wrapping at 256. Each case was also simulated on the patched RTL with a monitor that compared every loaded
 count with the true number of older unplaced reads. No case showed a fault of the change. E1 is the release 1.0
 fault that the change removes, and E2 to E5 are weaknesses that the review found. E6 to E8 came from the layout
-of the change: E6 and E7 from its timing and its sign-off, E8 from its scan.
+of the change: E6 and E7 from its timing and its sign-off, E8 from its scan, E9 and E10 from the layout that put
+the new registers on the chains (run r28).
 
 .. list-table::
    :header-rows: 1
@@ -200,5 +201,28 @@ of the change: E6 and E7 from its timing and its sign-off, E8 from its scan.
        order is part of the hand-off), so the new registers sit on no chain: shift patterns neither load nor read
        them.
      - low
-     - None in release 1.1; listed as open. A later layout can stitch them into the chain of their channel.
-     - scan-shift test on the ECO layout (the chains, without these registers)
+     - Since run r28 the patched stage makes each new register the scan twin of its flip-flop, puts it into the
+       ``clk_core`` chain order after the released register nearest to it, and cuts that order into its seven chains
+       again as the released scan stage did, so the chains stay equal. Release 1.1's chain order is written by that
+       stage and replaces release 1.0's in the hand-off (``eco/eco1_scan.tcl``).
+     - ``make eco1-scan-check`` (the chains traced in the final netlist against that order, every scan flip-flop but
+       the spares on a chain; it fails on run r26's layout and on an order with two registers swapped) and the
+       scan-shift test on the ECO layout
+   * - E9
+     - The repair on extracted wires changed the layout for the first time (hold on the new scan links), and the
+       route after it kept the clock nets' wires as the repair session had left them. That session's extraction
+       rewrites every wire without the router's patches: 103 clock nets were open and the router stopped with
+       ``DRT-0206``.
+     - high
+     - That route takes the clock wiring of the ECO's first route, from its DEF, for every clock net that the repair
+       left unchanged, and routes the others (``eco/eco1_reroute.tcl``).
+     - run r28's route after the repair (no open net, no violation); sign-off ``lvs``, ``drc`` and ``routing`` on the
+       ECO layout
+   * - E10
+     - The route after the repair routes every signal net again, and no repair reads the timing after it. On run
+       r28's layout one path (``g_channel[1]``'s ``last_read_head[0]`` to ``beat_data[494]``) missed setup by 2.4 ps
+       at SS and nine scan enable pins lay up to 4.2 ps over the slew limit, as sign-off read them.
+     - high
+     - The tuned stage also swaps, in place, the slowest cell of a setup path under +17 ps at SS and the driver of a
+       pin over 313.6 ps of slew for their LVT twins (``eco/eco1_tune.tcl``).
+     - sign-off ``slack`` and ``electrical`` on the ECO layout; the tuned stage's report

@@ -127,11 +127,11 @@ under the functional constraints with their derates. They include the constraint
 port and their 6 fF load on ``fwd_a`` and ``fwd_b``. ``make integration-figures`` writes them with
 ``scripts/integration_figures.tcl`` into ``build/flow/reports/integration_figures_<corner>.txt``. For release
 1.1, ``make eco1-integration-figures`` writes them into ``build/eco1/reports/``. The mean arrival for the budgets
-equals the arrival that sign-off reports for each domain (280.3 and 306.0 ps at SS). Release 1.0's figures lie
+equals the arrival that sign-off reports for each domain (278.4 and 306.1 ps at SS). Release 1.0's figures lie
 within 5.2 ps of release 1.1's (``clk_core`` late mean 297.9 ps at SS, ``clk_tx`` maximum 350.4 ps). Figures
 published before run r24 were timed without wire parasitics and are 20 to 110 ps short.
 
-.. list-table:: Clock arrivals, release 1.1, run r26 (ps)
+.. list-table:: Clock arrivals, release 1.1, run r28 (ps)
    :header-rows: 1
 
    * - figure
@@ -139,21 +139,21 @@ published before run r24 were timed without wire parasitics and are 20 to 110 ps
      - TT
      - FF
    * - ``clk_core``, mean arrival for the budgets
-     - 280.3
-     - 210.3
-     - 171.0
+     - 278.4
+     - 208.7
+     - 169.7
    * - ``clk_core``, late arrival, min / mean / max
-     - 275.8 / 303.1 / 335.2
-     - 202.9 / 226.5 / 257.9
-     - 162.7 / 183.6 / 215.3
+     - 272.9 / 301.3 / 333.6
+     - 200.8 / 225.0 / 256.4
+     - 160.8 / 182.3 / 214.0
    * - ``clk_tx``, mean arrival for the budgets
-     - 306.0
-     - 225.3
+     - 306.1
+     - 225.4
      - 178.7
    * - ``clk_tx``, late arrival, min / mean / max
-     - 314.1 / 327.5 / 347.2
-     - 229.0 / 240.7 / 258.9
-     - 179.6 / 190.6 / 208.4
+     - 313.8 / 327.6 / 347.7
+     - 228.8 / 240.7 / 259.3
+     - 179.6 / 190.6 / 208.7
    * - ``clk_tx`` to ``fwd_a``, early / late
      - 62.2 / 71.5
      - 41.2 / 47.1
@@ -163,9 +163,10 @@ published before run r24 were timed without wire parasitics and are 20 to 110 ps
      - 41.3 / 47.2
      - 29.6 / 33.7
 
-Each clock's skew over its registers was 59.4 ps (``clk_core``) and 33.1 ps (``clk_tx``) at SS in that run. The
-``clk_tx`` maximum lies at the crossing FIFO's read clocks, whose four latest buffers release 1.1 swapped for their
-SLVT twins (run r26); every other figure of the table moved by at most 0.1 ps against run r24.
+Each clock's skew over its registers was 60.6 ps (``clk_core``) and 33.9 ps (``clk_tx``) at SS in that run. The
+``clk_tx`` maximum lay at the crossing FIFO's read clocks, whose four latest buffers release 1.1 swaps for their SLVT
+twins (runs r26 and r28). Against run r26, whose layout had the new registers off the scan chains, the ``clk_core``
+figures moved by up to 2.9 ps and the ``clk_tx`` figures by up to 0.5 ps.
 
 Timing model
 ------------
@@ -280,44 +281,57 @@ it must change only while both clocks are stopped. The four flip-flops of the tw
 chain, and no chain ends on a synchronizer's first stage. ``reports/scan_chain_order.txt`` gives each chain's
 flip-flops from ``scan_in`` to ``scan_out``.
 
-.. list-table:: Scan chains, run r16
+Release 1.1 adds 40 scan flip-flops to the ``clk_core`` chains and cuts them again into equal chains, so its chain
+order differs from release 1.0's and patterns must be generated from release 1.1's own
+``reports/scan_chain_order.txt`` and netlist.
+
+.. list-table:: Scan chains, release 1.0 (run r16) and release 1.1 (run r28)
    :header-rows: 1
 
    * - chain
      - clock
      - ports
-     - flip-flops
+     - flip-flops, 1.0
+     - flip-flops, 1.1
    * - 0
      - ``clk_core``
      - ``scan_in[0]``, ``scan_out[0]``
      - 1,219
+     - 1,225
    * - 1
      - ``clk_core``
      - ``scan_in[1]``, ``scan_out[1]``
      - 1,219
+     - 1,224
    * - 2
      - ``clk_core``
      - ``scan_in[2]``, ``scan_out[2]``
      - 1,219
+     - 1,224
    * - 3
      - ``clk_core``
      - ``scan_in[3]``, ``scan_out[3]``
      - 1,218
+     - 1,224
    * - 4
      - ``clk_core``
      - ``scan_in[4]``, ``scan_out[4]``
      - 1,218
+     - 1,224
    * - 5
      - ``clk_core``
      - ``scan_in[5]``, ``scan_out[5]``
      - 1,218
+     - 1,224
    * - 6
      - ``clk_core``
      - ``scan_in[6]``, ``scan_out[6]``
      - 1,218
+     - 1,224
    * - 7
      - ``clk_tx``
      - ``scan_in[7]``, ``scan_out[7]``
+     - 601
      - 601
 
 Spare cells and changes after hand-off

@@ -404,7 +404,8 @@ lie within 5% of the period of their domain's mean arrival. ``fwd_a`` and ``fwd_
 port by one buffer each at the notch corner, outside the tree. With extracted parasitics (run r24) the ``clk_tx``
 tree reaches 347.0 ps at the lane registers and 351.1 ps at the crossing FIFO's read clocks at SS in release 1.1's
 routed layout (release 1.0: 350.4 ps), over the insertion limit. Release 1.1's tuned stage swaps the read-clock
-buffers of four FIFO macros for their SLVT twins, which brings the latest ``clk_tx`` arrival to 347.2 ps (run r26).
+buffers of four FIFO macros for their SLVT twins, which brought the latest ``clk_tx`` arrival to 347.2 ps (run r26)
+and, on the layout with the new registers on the scan chains, from 351.3 to 347.7 ps (run r28).
 
 The lane output registers sit at the leaves of the ``clk_tx`` tree, so lane data lags its forwarded clock at the pins
 by the tree's insertion delay plus the clock-to-output delay, less the forwarded buffer's delay. The PHY needs the
@@ -510,7 +511,17 @@ Functional ECO of release 1.1
 -----------------------------
 
 Release 1.1 patches release 1.0's final database (``eco/eco.mk``). The patch logic is placed on the released nets
-with every released cell locked; each new register takes a leaf of the ungated ``clk_core`` register tree. Before
+with every released cell locked; each new register takes a leaf of the ungated ``clk_core`` register tree. Each new
+register is also the scan twin (``SDFHx1``) of its flip-flop and joins the scan chains (``eco/eco1_scan.tcl``): it
+goes into release 1.0's ``clk_core`` order right after the released register nearest to it (never after a
+synchronizer's first stage) and takes that register's scan enable, and the order is cut into the domain's seven
+chains as the released scan stage cut it, so they stay equal. A link that changes keeps its released buffers where
+it had any (the link's first or last pin moves to the new register), and a new link is a wire, or a buffer beside its
+source beyond the released stage's hop limit of 20 um. In run r28 the 40 registers changed 87 links: 36 took over a
+released buffered link and 51 are new wires of 36.5 um in all, with no new buffer; the chains hold 1,225 and six
+times 1,224 flip-flops on ``clk_core`` and 601 on ``clk_tx``. The stage writes release 1.1's chain order, which the
+scan shift test and the hand-off use, and ``eco/eco1_scan_check.py`` traces the chains in the final netlist against
+it. Before
 routing, every released wire is removed and slew, setup (20 ps margin) and hold (12 ps) are repaired on a global
 route's estimate. The clock nets then get release 1.0's wiring back where their connections and cells are
 unchanged, and every other signal net is routed again in place around them (``ECO1_ROUTE=clock``); the router may
@@ -519,7 +530,12 @@ clock nets as special nets, did not converge on this block. On extracted wires t
 setup (12 ps), hold (12 ps) or a slew or capacitance limit is missed, with clock reconvergence pessimism removal off
 for its slew and setup steps (the installed timer crashed with it on), and is then followed by another route; where
 nothing is missed the routed database goes on unchanged. A released cell that this repair resizes keeps its new
-size only where it fits at its own origin.
+size only where it fits at its own origin. The route after that repair reads the repair session's database, whose
+extraction rewrote every wire without the router's patches; it takes the clock wiring of the ECO's first route
+(from that route's DEF) for every clock net whose connections and cells the repair left unchanged, and routes the
+others again. Run r28 was the first whose repair on extracted wires changed the layout (hold +10.2 ps in the flow's
+session after the scan links); kept as it came, the rewritten clock wiring left 103 clock nets open and the router
+stopped (``DRT-0206``).
 
 In run r22 the repair on extracted wires found nothing to mend (setup +34.3 ps, hold +15.0 ps in the flow's
 session), and sign-off read setup +34.3 ps at SS and hold +15.0 ps at FF. The router kept 1,465 of the 1,493 clock
@@ -527,20 +543,28 @@ nets exactly as in release 1.0 (the 12 leaves that new registers joined, and 16 
 clock figures lie within 0.3 ps of release 1.0's for ``clk_tx`` and up to 3.4 ps lower for ``clk_core``. Run r20,
 which routed the clock nets again with the rest, had moved them by up to 5.1 ps.
 
-The last stage times the routed database at SS with extracted parasitics and swaps cells for twins of the same
-footprint and pins, so nothing moves and no wire changes. First, for each clock whose latest register or macro clock
+The last stage times the routed database at SS with extracted parasitics, under the functional constraints with
+their derates, and swaps cells for twins of the same footprint and pins, so nothing moves and no wire changes.
+First, for each clock whose latest register or macro clock
 pin lies later than 348 ps (the insertion limit less a margin for fill), it walks back from that pin through the
 clock cells and swaps the nearest one that has a faster twin (RVT to LVT, LVT to SLVT), so that as few other pins as
 possible move, and repeats until the latest pin meets the aim or no cell is left. Then it takes each lane whose window
 is wider than 58 ps (60 ps less the same margin) and swaps the output driver of the bit that sets the window's wider
-side for its LVT twin. The swaps are chosen in one session and applied in another that does not extract, because
+side for its LVT twin. Then, while the worst setup path misses 17 ps (release 1.1's bar of +15 ps at SS less the
+same margin), it swaps the cell with the longest delay on that path that has an LVT twin. Last, it reads the pins
+whose slew exceeds 313.6 ps (the kit's 320 ps less 2%) and swaps each one's driver for its LVT twin. The route
+after a repair routes every signal net again, so the timing after it has been read by no repair; in run r28 it left
+one path at -2.4 ps and nine scan enable pins up to 4.2 ps over the slew limit, which the last two steps mended. The
+swaps are chosen in one session and applied in another that does not extract, because
 extraction rewrites the session's wires and drops the router's patch shapes. This stage and every session that reads
 its layout (finishing, views, own checks, hand-off) read the SLVT views as well as LVT and RVT (``VT_TAGS``); the
 stages before it, and release 1.0, read LVT and RVT only. A twin that the session has no views for stops the stage.
 In run r26 it swapped the ``BUFx12f`` read-clock buffers of the crossing FIFO's macros ``u_beat7``, ``u_beat6``,
 ``u_beat0`` and ``u_beat1`` for their SLVT twins, which brought the ``clk_tx`` insertion delay from 351.1 to 347.2 ps,
 now set by the lane registers, and one inverter, which brought lane a5 from 62.3 to 52.8 ps (run r24: 62.1 to 52.5
-ps, before the clock swaps). Sign-off's setup and hold slack did not change.
+ps, before the clock swaps). Sign-off's setup and hold slack did not change. In run r28 it made the same four clock
+swaps (351.3 to 347.7 ps) and the same lane swap (lane a5 64.3 to 57.6 ps), two setup swaps (-2.4 to +24.3 ps) and
+one slew swap, of the scan enable leaf buffer ``scan_enable_leaf_buffer_100``.
 
 Power
 -----

@@ -25,12 +25,14 @@ endif
 eco1_route_held = ECO_RELEASE=$(ECO1_RELEASE) ECO_IN=$(1) ECO_OUT=$(2) THREADS=$(BACKEND_THREADS) \
   $(if $(filter held-clock,$(ECO1_ROUTE)),ROUTE_HELD_KEEP=clock ROUTE_HELD_FROM=$(ECO1)/start/$(DESIGN).def) \
   $(OPENROAD) eco/route_held.tcl
+# $(3), with the clock route: the DEF whose clock wiring the route takes for clock nets that have no wires, or with
+# $(4) set, for every clock net (the route after the repair on extracted wires takes the first route's)
 eco1_route_whole = ECO_IN=$(1) ECO_OUT=$(2) FLOW_OUT=$(2) THREADS=$(BACKEND_THREADS) \
-  $(if $(filter clock,$(ECO1_ROUTE)),ECO_KEEP_CLOCK_FROM=$(ECO1)/start/$(DESIGN).def) $(OPENROAD) eco/eco1_reroute.tcl
+  $(if $(filter clock,$(ECO1_ROUTE)),ECO_KEEP_CLOCK_FROM=$(3) $(if $(4),ECO_CLOCK_WIRES_STALE=1)) $(OPENROAD) eco/eco1_reroute.tcl
 # the scripts that a route stage runs, and so its stamp's inputs
 ECO1_ROUTE_SCRIPTS = $(if $(filter whole clock,$(ECO1_ROUTE)),eco/eco1_reroute.tcl,eco/route_held.tcl eco/route_held.py) \
   eco/route_procs.tcl $(if $(filter clock,$(ECO1_ROUTE)),eco/route_held.py)
-eco1_route = $(if $(filter whole clock,$(ECO1_ROUTE)),$(call eco1_route_whole,$(1),$(2)),$(call eco1_route_held,$(1),$(2)))
+eco1_route = $(if $(filter whole clock,$(ECO1_ROUTE)),$(call eco1_route_whole,$(1),$(2),$(3),$(4)),$(call eco1_route_held,$(1),$(2)))
 
 .PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-final eco1-views eco1-own-checks eco1-wiring signoff-eco1
 
@@ -68,11 +70,12 @@ eco1-synth: $(ECO1_SRC)/design.json
 
 # release 1.0's final database, netlist and scan chains, the start of the ECO
 $(ECO1)/stamps/start: $(FLOW_OUT)/final/$(DESIGN).odb $(FLOW_OUT)/final/$(DESIGN).v FORCE
-	$(call eco1_stamp,start,$(FLOW_OUT)/final/$(DESIGN).odb $(FLOW_OUT)/final/$(DESIGN).def $(FLOW_OUT)/final/$(DESIGN).v)
+	$(call eco1_stamp,start,$(FLOW_OUT)/final/$(DESIGN).odb $(FLOW_OUT)/final/$(DESIGN).def $(FLOW_OUT)/final/$(DESIGN).v \
+	  $(FLOW_OUT)/reports/scan_chain_order.txt)
 $(ECO1)/start/$(DESIGN).odb: $(ECO1)/stamps/start
 	mkdir -p $(ECO1)/start $(ECO1)/reports
-	cp $(FLOW_OUT)/final/$(DESIGN).odb $(FLOW_OUT)/final/$(DESIGN).def $(FLOW_OUT)/final/$(DESIGN).v $(FLOW_OUT)/final/$(DESIGN).gds $(ECO1)/start/
-	cp $(FLOW_OUT)/reports/scan_chain_order.txt $(ECO1)/reports/
+	cp $(FLOW_OUT)/final/$(DESIGN).odb $(FLOW_OUT)/final/$(DESIGN).def $(FLOW_OUT)/final/$(DESIGN).v $(FLOW_OUT)/final/$(DESIGN).gds \
+	  $(FLOW_OUT)/reports/scan_chain_order.txt $(ECO1)/start/
 
 # the patch logic for one channel, mapped with the released libraries
 $(ECO1)/stamps/delta: FORCE
@@ -88,9 +91,11 @@ $(ECO1)/patch/edits.tcl: $(ECO1)/stamps/patch
 	$(call eco1_step,patch,python3 eco/eco1_patch.py $(ECO1)/start/$(DESIGN).v $(ECO1)/start/$(DESIGN).def \
 	  $(ECO1)/flow/synth/$(DESIGN).v $(ECO1)/delta/eco1_delta.v $(ECO1)/patch)
 
-# edits applied, new cells legalised with every released cell locked, changed nets' wires removed
+# edits applied, the new registers stitched into the scan chains (release 1.1's chain order goes to reports/), new
+# cells legalised with every released cell locked, changed nets' wires removed
 $(ECO1)/stamps/patched: $(ECO1)/patch/edits.tcl FORCE
-	$(call eco1_stamp,patched,eco/eco1_apply.tcl $(OPEN_TCL) flow/settings.tcl $(ECO1)/start/$(DESIGN).odb $<)
+	$(call eco1_stamp,patched,eco/eco1_apply.tcl eco/eco1_scan.tcl $(OPEN_TCL) flow/settings.tcl $(ECO1)/start/$(DESIGN).odb \
+	  $(ECO1)/start/scan_chain_order.txt $<)
 $(ECO1)/patched/$(DESIGN).odb: $(ECO1)/stamps/patched
 	$(call eco1_step,patched,ECO1_START=$(ECO1)/start/$(DESIGN).odb ECO1_EDITS=$(ECO1)/patch/edits.tcl $(ECO1_RUN) eco/eco1_apply.tcl)
 
@@ -109,7 +114,7 @@ $(ECO1)/prerepaired/$(DESIGN).odb: $(ECO1)/stamps/prerepaired
 $(ECO1)/stamps/eco1_routed: $(ECO1)/prerepaired/$(DESIGN).odb FORCE
 	$(call eco1_stamp,routed,$(ECO1_ROUTE_SCRIPTS) $(OPEN_TCL) flow/settings.tcl $<,$(ECO1_ROUTE))
 $(ECO1)/patch_routed/$(DESIGN).odb: $(ECO1)/stamps/eco1_routed
-	$(call eco1_step,routed,$(call eco1_route,$(ECO1)/prerepaired/$(DESIGN).odb,$(ECO1)/patch_routed))
+	$(call eco1_step,routed,$(call eco1_route,$(ECO1)/prerepaired/$(DESIGN).odb,$(ECO1)/patch_routed,$(ECO1)/start/$(DESIGN).def))
 
 $(ECO1)/stamps/repaired: $(ECO1)/patch_routed/$(DESIGN).odb FORCE
 	$(call eco1_stamp,repaired,eco/eco1_repair.tcl $(OPEN_TCL) flow/settings.tcl $(CONSTRAINTS) $<)
@@ -119,9 +124,9 @@ $(ECO1)/repaired/$(DESIGN).odb: $(ECO1)/stamps/repaired
 
 # the last stage's database goes where the finishing script reads it
 $(ECO1)/stamps/repair_routed: $(ECO1)/repaired/$(DESIGN).odb FORCE
-	$(call eco1_stamp,repair_routed,$(ECO1_ROUTE_SCRIPTS) $(OPEN_TCL) flow/settings.tcl $<,$(ECO1_ROUTE))
+	$(call eco1_stamp,repair_routed,$(ECO1_ROUTE_SCRIPTS) $(OPEN_TCL) flow/settings.tcl $<,$(ECO1_ROUTE) clock wiring of the first route)
 $(ECO1)/repair_routed/$(DESIGN).odb: $(ECO1)/stamps/repair_routed
-	$(call eco1_step,repair_routed,$(call eco1_route,$(ECO1)/repaired/$(DESIGN).odb,$(ECO1)/repair_routed))
+	$(call eco1_step,repair_routed,$(call eco1_route,$(ECO1)/repaired/$(DESIGN).odb,$(ECO1)/repair_routed,$(ECO1)/patch_routed/$(DESIGN).def,stale))
 
 # in place: clock cells swapped for their SLVT twins where a clock's insertion delay is too long, and lane output
 # drivers for their LVT twins where a lane's window is too wide
@@ -138,9 +143,26 @@ eco1-final: $(ECO1)/tuned/$(DESIGN).odb
 	@$(ECO1_MAKE) -o $(ECO1)/eco/$(DESIGN).odb final
 eco1-views: eco1-final
 	@$(ECO1_MAKE) -o $(ECO1)/final/$(DESIGN).odb views
-eco1-own-checks: eco1-final eco1-wiring $(ECO1_SRC)/design.json
+eco1-own-checks: eco1-final eco1-wiring eco1-scan-check eco1-scan-check-test $(ECO1_SRC)/design.json
 	@$(ECO1_MAKE) -o $(ECO1)/final/$(DESIGN).odb SCAN_SIM_SCRIPT=$(patsubst $(ROOT)/%,%,$(ECO1_SRC))/tests/scan/run_scan_shift.sh \
 	  own-checks
+
+# release 1.1's chains traced in the final netlist against the order that its patched stage wrote (design review E8):
+# every scan flip-flop on one chain, chains equal within a domain; and the same check seen to fail on that order
+# with the first two registers of chain 2 swapped
+.PHONY: eco1-scan-check eco1-scan-check-test
+eco1-scan-check: eco1-final
+	$(call eco1_step,scan_check,python3 eco/eco1_scan_check.py $(ECO1)/final/$(DESIGN).v $(ECO1)/reports/scan_chain_order.txt \
+	  $(ECO1)/reports/eco1_scan_check.txt)
+eco1-scan-check-test: eco1-final
+	awk '$$1 == 2 { first = $$4; $$4 = $$5; $$5 = first } { print }' $(ECO1)/reports/scan_chain_order.txt \
+	  > $(ECO1)/reports/scan_chain_order_swapped.txt
+	@if python3 eco/eco1_scan_check.py $(ECO1)/final/$(DESIGN).v $(ECO1)/reports/scan_chain_order_swapped.txt \
+	  $(ECO1)/reports/eco1_scan_check_swapped.txt > /dev/null; then \
+	  echo "eco1-scan-check-test: FAIL, the check passed a swapped order"; exit 1; fi
+	@grep -q '^FAULT chain 2: traced' $(ECO1)/reports/eco1_scan_check_swapped.txt \
+	  || { echo "eco1-scan-check-test: FAIL, the check failed without the chain 2 fault"; exit 1; }
+	@echo "eco1-scan-check-test: PASS, the swapped order fails the check"
 
 # nets rerouted and layers changed against release 1.0; fails on a changed net left without wires, with the held
 # route on a change outside the ECO's nets, and with the held-clock route on a clock net changed outside them. The

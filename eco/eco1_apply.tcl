@@ -105,6 +105,9 @@ foreach inst [$block getInsts] {
 
 source $edits
 global_connect
+# the new registers on the scan chains
+source [file join [file dirname [info script]] eco1_scan.tcl]
+global_connect
 
 # only new cells move in legalisation; spares stay where they stand
 set held {}
@@ -202,6 +205,7 @@ puts $report "spare cells used: [llength $spares_used]"
 foreach item $spares_used { puts $report "  spare [lindex $item 0] for [lindex $item 1] ([lindex $item 2])" }
 puts $report "register inputs rewired: $rewired"
 puts $report "new registers clocked from a neighbour's clock net: $clocked"
+puts $report "new registers on the scan chains: [llength $scan_new], with $scan_hops new hop buffers"
 puts $report "fill cells removed: [llength $fill], put back: $restored"
 puts $report "nets to route: [dict size $changed]"
 close $report

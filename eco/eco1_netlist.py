@@ -5,12 +5,25 @@ Nets are simulated with random words: register, macro and port outputs are free 
 both netlists, and scan_en is held at 0.
 """
 import gzip
+import os
 import random
 import re
 from pathlib import Path
 
 WIDTH = 8192
 MASK = (1 << WIDTH) - 1
+
+
+def kit_liberty(vts):
+    """The kit's SS Liberty files of the given threshold flavours (L, R, SL), with the register files' views."""
+    lib_dir = f"{os.environ['FLOW_HOME']}/platforms/asap7/lib/NLDM"
+    files = []
+    for vt in vts:
+        for group in ("AO", "OA", "SIMPLE"):
+            files.append(f"{lib_dir}/asap7sc7p5t_{group}_{vt}VT_SS_nldm_211120.lib.gz")
+        files.append(f"{lib_dir}/asap7sc7p5t_INVBUF_{vt}VT_SS_nldm_220122.lib.gz")
+        files.append(f"{lib_dir}/asap7sc7p5t_SEQ_{vt}VT_SS_nldm_220123.lib")
+    return files + [f"{lib_dir}/fakeregfile_128x64.lib", f"{lib_dir}/fakeregfile_64x64.lib"]
 
 
 def read_text(path):

@@ -12,24 +12,15 @@ OUT_DIR/patch.txt (a summary).
 """
 import json
 import math
-import os
 import random
 import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from eco1_netlist import MASK, WIDTH, Library, Netlist, Simulator  # noqa: E402
+from eco1_netlist import MASK, WIDTH, Library, Netlist, Simulator, kit_liberty  # noqa: E402
 
-FLOW_HOME = os.environ["FLOW_HOME"]
-LIB_DIR = f"{FLOW_HOME}/platforms/asap7/lib/NLDM"
-LIBERTY = []
-for vt in ("L", "R"):
-    for group in ("AO", "OA", "SIMPLE"):
-        LIBERTY.append(f"{LIB_DIR}/asap7sc7p5t_{group}_{vt}VT_SS_nldm_211120.lib.gz")
-    LIBERTY.append(f"{LIB_DIR}/asap7sc7p5t_INVBUF_{vt}VT_SS_nldm_220122.lib.gz")
-    LIBERTY.append(f"{LIB_DIR}/asap7sc7p5t_SEQ_{vt}VT_SS_nldm_220123.lib")
-LIBERTY += [f"{LIB_DIR}/fakeregfile_128x64.lib", f"{LIB_DIR}/fakeregfile_64x64.lib"]
+LIBERTY = kit_liberty(("L", "R"))
 
 REGISTER_DATA = {"D"}
 SPARE_PATTERN = re.compile(r"^spare_r\d+_c\d+_")

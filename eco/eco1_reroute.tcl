@@ -4,9 +4,14 @@ source [file join [file dirname [info script]] route_procs.tcl]
 
 # Fallback of the held-wire route: every signal net is routed again, as release 1.0's ECO stage does, on a new
 # global route, since the patched database holds no guides for the changed nets.
-# With ECO_KEEP_CLOCK_FROM (release 1.0's DEF), the clock nets keep their wires instead: a clock net without wires
-# whose connections and cells are unchanged gets release 1.0's wiring, and every other signal net is routed again
-# in place around them. The router may still move a clock wire where it must; eco/eco1_layers.py counts them.
+# With ECO_KEEP_CLOCK_FROM (release 1.0's DEF for the first route), the clock nets keep their wires instead: a clock
+# net without wires whose connections and cells are unchanged gets that DEF's wiring, and every other signal net is
+# routed again in place around them. The router may still move a clock wire where it must; eco/eco1_layers.py counts them.
+# With ECO_CLOCK_WIRES_STALE as well, the clock nets' wires on entry are not kept but taken again from that DEF:
+# the route after the repair on extracted wires reads the repair session's database, whose extraction rewrote every
+# wire without the router's patches, and left 103 clock nets open where they were kept as they came (run r28). That
+# route takes the clock wiring of the ECO's first route (its DEF) for every clock net whose connections and cells
+# the repair left unchanged, and routes the others again.
 set stage_in $::env(ECO_IN)
 set stage_out $::env(ECO_OUT)
 file mkdir $stage_out
@@ -31,10 +36,21 @@ if {$unrouted == 0} {
 set restored {}
 set bare {}
 if {$keep_clock} {
+  if {[info exists ::env(ECO_CLOCK_WIRES_STALE)] && $::env(ECO_CLOCK_WIRES_STALE) eq "1"} {
+    set stale 0
+    foreach net [$block getNets] {
+      if {[signal_net $net] && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr stale
+      }
+    }
+    puts "eco1: wires of $stale clock nets removed, to be taken again from $::env(ECO_KEEP_CLOCK_FROM)"
+  }
   lassign [clear_unclocked_wires $block] cleared bare
   file mkdir $stage_out/restore
   set restored [restore_clock_wiring $block $::env(ECO_KEEP_CLOCK_FROM) $stage_out/restore $bare]
-  puts "eco1: [llength $restored] of [llength $bare] clock nets without wires given release 1.0's wiring"
+  set wiring_from [file join [file tail [file dirname $::env(ECO_KEEP_CLOCK_FROM)]] [file tail $::env(ECO_KEEP_CLOCK_FROM)]]
+  puts "eco1: [llength $restored] of [llength $bare] clock nets without wires given the wiring of $wiring_from"
 }
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -59,10 +75,12 @@ check_antennas -report_file $stage_out/antenna.txt
 set report [open $stage_out/route_held.txt w]
 if {$keep_clock} {
   puts $report "method: every signal net routed again but the clock nets ($rerouted nets, $unrouted of them without\
-    wires on entry); clock nets with wires kept: $kept, of them given release 1.0's wiring:\
+    wires on entry); clock nets with wires kept: $kept, of them given the wiring of $wiring_from:\
     [llength $restored] of [llength $bare] without wires"
 } else {
   puts $report "method: fallback, every signal net routed again ($rerouted nets, $unrouted of them changed)"
 }
 close $report
 write_db $stage_out/$design_name.odb
+# the next route takes its clock wiring from here
+write_def $stage_out/$design_name.def

@@ -2,15 +2,23 @@ source [file join [file dirname [info script]] .. flow open.tcl]
 source [file join [file dirname [info script]] .. flow annotate.tcl]
 source [file join $root scripts lane_procs.tcl]
 
-# Two kinds of in-place swap, each for a twin of the same footprint and pins, so that nothing moves and no wire
+# Four kinds of in-place swap, each for a twin of the same footprint and pins, so that nothing moves and no wire
 # changes:
 # - a clock whose latest register or macro clock pin lies later than the insertion aim at SS gets the last clock
 #   cell ahead of that pin swapped for its SLVT twin, deepest first, so that as few other pins as possible move;
 # - a lane whose window is wider than the specification's 60 ps at SS gets its latest bit's output driver swapped
-#   for its LVT twin.
-# The aims keep 2 ps of the specification's limits (350 ps of insertion, 60 ps of window) for fill.
+#   for its LVT twin;
+# - where the worst setup path at SS misses the setup aim, its slowest cell that has an LVT twin is swapped for it,
+#   until the aim is met;
+# - a pin whose slew at SS exceeds the slew aim gets its net's driver swapped for its LVT twin.
+# The aims keep 2 ps of the specification's limits (350 ps of insertion, 60 ps of window) and of release 1.1's setup
+# bar (+15 ps at SS) for fill, and 2% of the kit's slew limit (320 ps). The last two came with run r28, whose route
+# after the repair on extracted wires routed every signal net again and left one path at -2.4 ps and nine scan
+# enable pins up to 4.2 ps over the slew limit, as sign-off read them.
 set insertion_aim 348.0
 set lane_spread_aim 58.0
+set setup_aim 17.0
+set slew_aim 313.6
 set clock_faster {R L SL}
 set faster {R L}
 set periods {clk_core 1111.0 clk_tx 1333.0}
@@ -193,6 +201,99 @@ foreach group {a b} {
   }
 }
 puts $report "$swapped cells swapped, $left lanes left over the aim"
+
+# setup: the worst path's slowest cell with a faster twin, path by path
+proc worst_setup_end {} {
+  set worst ""
+  foreach end [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] {
+    if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} { set worst $end }
+  }
+  if {$worst eq ""} { error "eco1_tune: no setup path" }
+  return $worst
+}
+puts $report [format "%-12s %9s %9s  %-40s %-26s %-26s %s" setup before after endpoint cell from to]
+set setup_swapped 0
+set setup_left 0
+set tried {}
+for {set round 0} {$round < 100} {incr round} {
+  set end [worst_setup_end]
+  set before [get_property $end slack]
+  if {$before >= $setup_aim} break
+  set chosen ""
+  set chosen_delay 0
+  set previous ""
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set delay [expr {$arrival - $previous}]
+      if {[$inst getName] ni $tried && [twin_of [[$inst getMaster] getName] $faster] ne "" && $delay > $chosen_delay} {
+        set chosen $inst
+        set chosen_delay $delay
+      }
+    }
+    set previous $arrival
+  }
+  set endpoint [get_full_name [get_property $end endpoint]]
+  if {$chosen eq ""} {
+    puts $report [format "%-12s %9.1f %9.1f  %-40s %s" setup $before $before $endpoint "none left"]
+    incr setup_left
+    break
+  }
+  set master [[$chosen getMaster] getName]
+  set twin [twin_of $master $faster]
+  swap_cell [$chosen getName] $twin
+  lappend swaps [list [$chosen getName] $master $twin]
+  lappend tried [$chosen getName]
+  puts $report [format "%-12s %9.1f %9.1f  %-40s %-26s %-26s %s" setup $before [get_property [worst_setup_end] slack] \
+    $endpoint [$chosen getName] $master $twin]
+  incr setup_swapped
+}
+puts $report "$setup_swapped cells swapped for setup, worst setup slack [format %.1f [get_property [worst_setup_end] slack]] ps,\
+  $setup_left paths left under the aim"
+
+# slew: the pins over the aim, from the timer's own report, and their nets' drivers
+proc slew_violators {} {
+  tee -variable text -quiet {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
+      lappend pins $pin $slew
+    } elseif {[string match *VIOLATED* $line]} {
+      error "eco1_tune: unread slew line '$line'"
+    }
+  }
+  return $pins
+}
+set_max_transition $slew_aim [current_design]
+puts $report [format "%-12s %-44s %9s  %-30s %-26s %s" slew pin slew cell from to]
+set slew_swapped 0
+set violators [slew_violators]
+set drivers {}
+foreach {pin slew} $violators {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} { error "eco1_tune: $pin is driven by [llength $driver] pins" }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set master [[$inst getMaster] getName]
+  if {[$inst getName] in $drivers} {
+    puts $report [format "%-12s %-44s %9.1f  %-30s %s" slew $pin $slew [$inst getName] "swapped above"]
+    continue
+  }
+  set twin [twin_of $master $faster]
+  puts $report [format "%-12s %-44s %9.1f  %-30s %-26s %s" slew $pin $slew [$inst getName] $master \
+    [expr {$twin eq "" ? "none" : $twin}]]
+  if {$twin eq ""} continue
+  swap_cell [$inst getName] $twin
+  lappend swaps [list [$inst getName] $master $twin]
+  lappend drivers [$inst getName]
+  incr slew_swapped
+}
+set left_over [slew_violators]
+puts $report "$slew_swapped drivers swapped for slew, [expr {[llength $violators] / 2}] pins over $slew_aim ps before,\
+  [expr {[llength $left_over] / 2}] after"
+foreach {pin slew} $left_over { puts $report [format "%-12s %-44s %9.1f  still over the aim" slew $pin $slew] }
 close $report
 puts [exec cat $out/reports/eco1_tune.txt]
 

@@ -88,8 +88,9 @@ proc clear_unclocked_wires {block} {
   list $cleared $bare
 }
 
-# Clock nets (signal type CLOCK, which the tree builder gives them) without wires get release 1.0's wiring from
-# its DEF where their connections and cells are unchanged (eco/route_held.py restore). Returns the nets restored.
+# Clock nets (signal type CLOCK, which the tree builder gives them) without wires get the wiring of a routed DEF
+# (release 1.0's, or the ECO's first route's) where their connections and cells are unchanged (eco/route_held.py
+# restore). Returns the nets restored.
 proc restore_clock_wiring {block from_def work bare} {
   if {[llength $bare] == 0} { return {} }
   write_def $work/bare.def

@@ -26,16 +26,16 @@ drumlin_rqp_eco1,bench_loaded_read_latency_mean,177.8
 drumlin_rqp_eco1,bench_random_read_latency_max,265
 drumlin_rqp_eco1,bench_read_latency,10
 drumlin_rqp_eco1,bench_tx_cycles_per_flit,4
-drumlin_rqp_eco1,cell_area_um2,8655.21
+drumlin_rqp_eco1,cell_area_um2,8662.9
 drumlin_rqp_eco1,core_area_um2,28058.9
 drumlin_rqp_eco1,die_area_um2,29524.8
 drumlin_rqp_eco1,excepted_endpoints,76
 drumlin_rqp_eco1,exceptions,16
-drumlin_rqp_eco1,hold_slack_ns,0.014964
+drumlin_rqp_eco1,hold_slack_ns,0.01345
 drumlin_rqp_eco1,max_delays_ns,2.444
 drumlin_rqp_eco1,period_ns,1.111
-drumlin_rqp_eco1,power_mw,197.704
-drumlin_rqp_eco1,setup_slack_ns,0.03429
+drumlin_rqp_eco1,power_mw,197.717
+drumlin_rqp_eco1,setup_slack_ns,0.024299
 drumlin_rqp_eco1,synth_cells,48414
-drumlin_rqp_eco1,timed_endpoints,41656
-drumlin_rqp_eco1,wire_length_um,429452
+drumlin_rqp_eco1,timed_endpoints,41736
+drumlin_rqp_eco1,wire_length_um,429855
