@@ -1,5 +1,5 @@
 Fixed outline, spare cells and the post-route ECO stage
-======================================================
+=======================================================
 
 The layout of run r15 passed sign-off, but its hold slack (+4.3 ps at SS, +4.9 ps at FF) lay 5 to 6 ps below the
 flow's repair margin of 10 ps, because repair stopped at global-route parasitics. Flat timing of the die reads hold

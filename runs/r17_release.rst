@@ -1,5 +1,5 @@
 Release 1.0: the layout rebuilt from a fresh clone, the release run and the hand-off
-==================================================================================
+====================================================================================
 
 Commit 34adad3 (the scripts of c9a3c4b, the RTL of 6528612 and the record of run r16) was cloned into a new folder
 with an empty build folder, and ``make signoff`` ran there at eight threads. Stage times: synthesis 89 s,

@@ -1,5 +1,5 @@
 Release 1.1: the order-frontier ECO on the released layout
-=========================================================
+==========================================================
 
 Release 1.0's final database was rebuilt from the frozen scripts and RTL in ``build/flow`` at the start of this run
 (``make signoff``, eight threads), and its sign-off gave ``SIGNOFF PASS drumlin_rqp: 29 passed`` with the record

@@ -1,5 +1,5 @@
 Release 1.1: the ECO route keeps the clock nets' wires
-=====================================================
+======================================================
 
 Run r20's layout missed four of release 1.1's targets against release 1.0, all clock figures that sign-off reads:
 its clock skew (60.2 ps against 57.9 ps) and the port skew of ``clk_tx`` (+5.1 ps at SS, TT and FF), against a bar

@@ -1,5 +1,5 @@
 Release 1.1's clk_tx insertion delay tuned in place, on a new machine from an empty build folder
-==============================================================================================
+================================================================================================
 
 Run r26 rebuilt release 1.0 and release 1.1 from the committed scripts in a new checkout with an empty build folder,
 on a replaced machine (15 cores, 47 GB), at 8 threads, and added clock swaps to release 1.1's tuned stage. The

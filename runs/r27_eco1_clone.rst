@@ -1,5 +1,5 @@
 Release 1.1 rebuilt from a fresh clone with an empty build folder, with the clock tuning
-=======================================================================================
+========================================================================================
 
 A fresh clone of commit a617ead, whose scripts made run r26's layout, with an empty build folder on the same machine
 at 8 threads, ran ``make signoff-eco1`` and then ``make handoff RUN=r27``. For part of the time a local run of

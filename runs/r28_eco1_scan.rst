@@ -1,11 +1,12 @@
 Release 1.1's new registers on the scan chains, and the route and tuning after a real repair
-=========================================================================================
+============================================================================================
 
 Run r28 put release 1.1's 40 new registers on the scan chains (design review E8), on the build folder of run r26
 (release 1.0 unchanged), at 8 threads. It took three attempts: the first stopped in the route after the repair on
 extracted wires, the second gave a layout that sign-off failed on one setup path and nine slews, and the third gave
-SIGNOFF PASS. The scripts that made the layout are those of the commit that adds this record, but for the wording of
-two messages of ``eco/eco1_reroute.tcl``; run r29 rebuilds it from a fresh clone of that commit.
+SIGNOFF PASS. The scripts that made the layout are those of commit efbc355, which adds this record, but for the
+wording of two messages of ``eco/eco1_reroute.tcl`` and of comments in it, ``eco/route_procs.tcl`` and
+``eco/eco1_scan.tcl``; run r29 rebuilds it from a fresh clone of that commit.
 
 The scan stitching
 ------------------
