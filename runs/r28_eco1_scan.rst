@@ -6,7 +6,8 @@ Run r28 put release 1.1's 40 new registers on the scan chains (design review E8)
 extracted wires, the second gave a layout that sign-off failed on one setup path and nine slews, and the third gave
 SIGNOFF PASS. The scripts that made the layout are those of commit efbc355, which adds this record, but for the
 wording of two messages of ``eco/eco1_reroute.tcl`` and of comments in it, ``eco/route_procs.tcl`` and
-``eco/eco1_scan.tcl``; run r29 rebuilds it from a fresh clone of that commit.
+``eco/eco1_scan.tcl``; run r30 rebuilds it from a fresh clone of commit 88d022e, which adds only records
+(``runs/r30_eco1_clone.rst``).
 
 The scan stitching
 ------------------

@@ -84,7 +84,7 @@ again and lane a5 was tuned). Whether a lower figure meets "the 1.0 figures hold
 they stay listed.
 
 The hand-off package of release 1.1 is built by `make handoff RUN=<run>` into `build/handoff/` (run r28 built it
-from run r28's layout), and that of release 1.0 by `make handoff-1.0`. Its SDC for `func` and `shift` is standalone: it sources only the `budget.tcl` beside it,
+from run r28's layout, and run r30 again from a fresh clone), and that of release 1.0 by `make handoff-1.0`. Its SDC for `func` and `shift` is standalone: it sources only the `budget.tcl` beside it,
 whose own `at_mean_arrival` takes the reference register that the sign-off command chose on the released layout for
 each mode and corner, once the session sets `rqp_corner` (integration notes, "Hand-off views"). The read-back loads
 the netlist, Liberty, SPEF and each packaged SDC in a plain session and compares every port's slack with the
@@ -177,7 +177,11 @@ release 1.0 and run r24's release 1.1 layout byte-identically, gave SIGNOFF PASS
 record compared, and built the hand-off package (run r25, `runs/r25_eco1_clone.rst`). With the clock tuning, a fresh
 clone of commit a617ead rebuilt release 1.0 and run r26's release 1.1 layout and views byte-identically, gave SIGNOFF
 PASS for `make signoff-eco1` with the record compared and every own check passing, and built the hand-off package
-(run r27, `runs/r27_eco1_clone.rst`).
+(run r27, `runs/r27_eco1_clone.rst`). With the new registers on the scan chains, a fresh clone of commit 88d022e
+(run r28's scripts) with an empty build folder rebuilt run r28's layout, with the same tuned swaps, wiring report,
+own-check figures, layout picture and pin map, gave SIGNOFF PASS for `make signoff-eco1` with the record compared,
+and built the hand-off package from a clean tree (run r30, `runs/r30_eco1_clone.rst`); `.ci/run` on a fresh clone
+of that commit with an empty `HOME` gave 9 passed, 0 failed.
 
 Open:
 - Release 1.1's figures against release 1.0 (run r28): 14 of 49 lie outside the two-sided bar of 2 ps that
