@@ -191,7 +191,9 @@ Open:
   PASS. Run r20's layout missed the same bar the other way (clock skew
   +2.3 ps, `clk_tx` port skew +5.1 ps), which the clock-keeping route of run r22 closed. The `clk_tx` insertion
   delay cannot both meet the specification's 350 ps and lie within 2 ps of release 1.0's 350.4 ps unless it falls
-  between 348.4 and 350 ps; run r28's tuning, aimed at 348 ps, ended at 347.7 ps.
+  between 348.4 and 350 ps; run r28's tuning, aimed at 348 ps, ended at 347.7 ps. The worst lane window of group a
+cannot meet both at all: release 1.0's 67.1 ps lies over the specification's 60 ps, so the bar asks for 65.1 ps at
+least.
 - The held-wire route of the changed nets did not converge (`runs/r19_eco1.rst`), nor did holding the clock nets
   as special nets (`runs/r22_eco1_clock_wires.rst`): the router keeps no corner spacing to a special net's wires.
   The ECO routes every signal net but the clock nets again.
