@@ -193,10 +193,11 @@ Handshake
 ~~~~~~~~~
 
 A beat is transferred at a rising edge of ``clk_core`` at which ``req<c>_valid`` and ``req<c>_ready`` are both high.
-Once ``valid`` is high it stays high, with the beat unchanged, until the beat is transferred. ``ready`` comes from a
-register and does not depend on ``valid`` in the same cycle. ``ready`` is high only when the channel can take a
-whole packet of either kind: a free write burst and a free read entry. Once the first beat of a write is taken, its
-remaining three beats are already provided for. ``ready`` is low while the ``clk_core`` logic is in reset.
+Once ``valid`` is high it stays high, with the beat unchanged, until the beat is transferred or a core reset ends the
+packet. ``ready`` comes from a register and does not depend on ``valid`` in the same cycle. Outside reset, ``ready``
+is high exactly when the channel holds fewer than 32 writes and fewer than 64 reads, or a write's remaining beats are
+due, so that a whole packet of either kind always has room. Once the first beat of a write is taken, its remaining
+three beats are already provided for. ``ready`` is low while the ``clk_core`` logic is in reset.
 
 Packets
 ~~~~~~~
@@ -204,8 +205,9 @@ Packets
 A packet is one beat, except a write, which is four beats (a 64-byte burst). The opcode in the first beat decides
 the framing. ``req<c>_last`` must be high on the last beat of every packet. A mismatch (``last`` high on beat 0, 1 or
 2 of a write, or low on a one-beat packet) is counted in the channel's framing error count and is otherwise
-ignored. Each beat whose ``last`` is wrong adds one to the count. ``cmd`` is read only in the first beat of a packet. ``data`` and ``mask`` are read only in the beats of a
-write and in a configuration write.
+ignored. Each beat whose ``last`` is wrong adds one to the count. A beat adds at most one to the count. ``cmd`` is
+read only in the first beat of a packet. ``data`` is read only in the beats of a write and in a configuration write,
+and ``mask`` only in the beats of a write.
 
 .. list-table:: Command word ``req<c>_cmd``
    :header-rows: 1
@@ -224,7 +226,7 @@ write and in a configuration write.
      - requester's tag, sent unchanged (configuration read: returned on ``status_tag``)
    * - 63:24
      - address
-     - 64-byte burst address (configuration: bits 31:24 are the register index)
+     - 64-byte burst address (configuration: bits 31:24 are the register index, and bits 63:32 are ignored)
 
 Configuration opcodes are taken only on channel 0. On channels 1 to 3 a configuration packet is dropped and
 counted as a framing error.
@@ -339,7 +341,7 @@ spends until returns bring the count below it.
 A credit return is sampled at each rising edge of ``clk_core`` at which ``credit_valid`` is high. It lowers the
 channel's three counts by ``credit_read``, ``credit_write`` and ``credit_data`` at the next edge, together with the
 spends decided in the cycle between, so the count becomes count + cost - return. A return larger than the pool's
-count in that cycle is dropped for that pool alone, and adds one to the channel's dropped-return count for each
+count at the start of that cycle, before that cycle's spend, is dropped for that pool alone, and adds one to the channel's dropped-return count for each
 pool dropped. The decision in that cycle is judged on the count before the return.
 
 Flit closing
@@ -365,16 +367,17 @@ A flit is sent only when all four of its beats are in the crossing FIFO, on four
 (l = 0 to 15) carries beat bytes 2l (bits 7:0 of the lane) and 2l+1 (bits 15:8) in normal order, and bytes 2(15-l)
 and 2(15-l)+1 in reversed order. Lane l of group B carries bytes 32+2l and 33+2l in normal order, and 32+2(15-l) and
 33+2(15-l) in reversed order. The order of each group is its bit in the lane-order register, taken at the start of
-each flit, so all four beats of a flit use one order. A new order is used by every flit that starts five or more
-``clk_tx`` cycles after the register update, and by no flit that starts before the update. A flit that starts in
-between may use either order.
+each flit, so all four beats of a flit use one order. A new order is used by every flit whose first beat is launched
+5 ``clk_tx`` periods (6.67 ns) or more after the ``clk_core`` edge that updates the register, and by no flit that
+starts before the update. A flit that starts in between may use either order. The far end cannot tell which order
+such a flit uses, so the register is written only while no flit is waiting or on the lanes.
 
 Latency
 ~~~~~~~
 
 With the link idle and credits available, a read reaches the lane pins within 16 ``clk_core`` cycles of its
-ingress register. The time is measured from the first ``clk_core`` edge after the transfer (the edge that loads the
-ingress register) to the ``clk_tx`` edge that launches the read's beat onto the lanes, and is given in core cycles,
+ingress register. The time is measured from the ``clk_core`` edge at which the read is transferred, which loads the
+ingress register, to the ``clk_tx`` edge that launches the read's beat onto the lanes, and is given in core cycles,
 rounded up. This is the figure ``read_latency``.
 
 Throughput
@@ -434,10 +437,13 @@ return zero, and unused bits read as zero.
      - ``LINK``
      - read-only
      - 
-     - 0 link reset in progress, 1 waiting for ``credit_idle``
+     - 0 link reset in progress, 1 waiting for ``credit_idle`` (set from the cycle after bit 0 rises until
+       ``credit_idle`` is sampled high after the flush)
 
 The counts in ``COUNT<c>`` stop at their largest value. The reset limits are 16 reads, 32 writes and 64 write-data
-slots.
+slots. A limit below the cost of one request (read or write limit 0, write-data limit below 4) holds those requests
+until it is raised. On channel 0 it must not be set while such requests may be offered, since 32 held writes or 64
+held reads keep ``req0_ready`` low and no configuration packet can then reach the block.
 
 Read priority. When a channel can place both a read and a write slot (a write command or data slot) in a cycle, it
 places the read, unless its buffer holds T or more writes, in which case it places the write. T = 0 puts writes
@@ -469,7 +475,8 @@ counts restart at zero. The transmit side finishes its started flit and drops th
 A reset of ``clk_tx`` alone cuts the flit on the lanes. The core side keeps its buffers and registers. A write whose
 slots were only partly placed in flits that were sent (or not placed at all) is sent again from its command slot.
 A request whose slots were all placed, but not all in flits that were sent whole, is lost, and counted in the
-channel's lost-request count. A flit counts as sent once all four of its beats have been on the lanes.
+channel's lost-request count. A request transferred 4 or more ``clk_core`` cycles after ``rst_tx_n`` is asserted is
+not lost. A flit counts as sent once all four of its beats have been on the lanes.
 
 After every link reset each credit pool restarts with nothing outstanding, and no slot is placed until
 ``credit_idle`` has been sampled high after the flush has ended (``LINK`` bit 0 low). Returns up to and including
@@ -479,7 +486,11 @@ no request of this link, has no return left to send and has no flit sent before 
 
 At power-on, both resets must be asserted together for at least two edges of each clock.
 
-A port transfer in the first cycle after a reset ends is taken as usual.
+A core reset ends every packet in progress. The requesters are reset with ``rst_core_n`` or abandon a packet that it
+cuts, and the first beat offered after it starts a packet.
+
+After ``rst_core_n`` is released, ``ready`` rises at the third ``clk_core`` edge, so the first transfer is at the
+fourth; a beat offered earlier waits for ``ready``.
 
 Where requests meet
 -------------------
@@ -513,5 +524,5 @@ Where requests meet
      - each packet sees the writes transferred before it
    * - two lane-order writes in consecutive cycles
      - the lanes end with the second value; a flit may or may not use the first
-   * - a request in the cycle after a reset ends
-     - taken as usual
+   * - a beat offered before ``ready`` rises after a reset
+     - waits for ``ready``, which rises at the third edge after the release

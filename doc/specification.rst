@@ -121,7 +121,8 @@ shorter than a period of the receiving clock. A pointer that a reset cleared at 
 compare a cleared write pointer with its old read pointer, find flits that are not there, and send an old flit
 again (the second review, S5). Whenever the transmit side stands still, its read pointer equals the count of flits
 sent, so the core side knows exactly which requests were lost. After a core reset the transmit side may still start
-a flit until the request reaches it, at most about 5.1 ns after the reset is asserted. At power-on both resets must
+a flit until the request reaches it. The first beat of such a flit is launched at most one ``clk_core`` period and
+four ``clk_tx`` periods (6.4 ns) after the assertion. At power-on both resets must
 overlap for at least two edges of each clock (the protocol model's F5 and F6 show a lost-and-sent flit with one
 edge).
 
