@@ -60,17 +60,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=idle_read",
-      "+test=light_reads",
+      "+test=idle_read,light_reads",
       "+test=ordering",
       "+test=passing_reads",
+      "+test=held_write_wrap",
       "+test=credits",
       "+test=config",
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_tx",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1 +rounds=2",
+      "+test=reset_ports,reset_beats,reset_sweep,reset_gap"
     ]
   },
   "spec": "doc/interface.rst",

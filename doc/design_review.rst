@@ -224,5 +224,50 @@ the new registers on the chains (run r28).
        at SS and nine scan enable pins lay up to 4.2 ps over the slew limit, as sign-off read them.
      - high
      - The tuned stage also swaps, in place, the slowest cell of a setup path under +17 ps at SS and the driver of a
-       pin over 313.6 ps of slew for their LVT twins (``eco/eco1_tune.tcl``).
+       pin over 313.6 ps of slew for their LVT twins (``eco/eco1_tune.tcl``, since release 2.0 ``flow/tune.tcl``).
      - sign-off ``slack`` and ``electrical`` on the ECO layout; the tuned stage's report
+
+Release 2.0
+-----------
+
+Two faults of release 1.1's reset handling were found in simulation of its RTL at window depths 8 and 24. R1 and R2
+are the causes, each shown by the cases listed with it, and release 2.0's RTL removes both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A reset's assertion reached the logic between clock edges: the synchronizer set its output at once, every
+       register took it as a synchronous reset or as data, and the crossing FIFO gated its macros' write enables with
+       it. ``rst_core_n`` falling 370 ps after an edge let ``req1`` transfer beat 0 of a write at the next edge into
+       an ingress register already held in reset, so the requester's beats 1 to 3 became a new packet (a write to
+       an address taken from data). ``rst_tx_n`` falling inside a beat left the lanes valid while the logic was in
+       reset. With the reset net later at some endpoints than at others, a commit edge could step the FIFO's write
+       pointer past a header that was never written (flit 17 sent with flit 1's header), or count a flit as sent
+       whose fourth beat was cleared.
+     - high
+     - The synchronizer synchronizes the assertion too, so every register and macro enable of the domain takes a
+       reset at the fourth edge after the assertion, on a net that static timing holds to that edge. ``ready`` and
+       the status port fall one edge earlier, from ``reset_early`` (``rqp_reset_sync``). The interface states the
+       edges, and the power-on window in which the lanes are undefined.
+     - bench runs ``reset_ports``, ``reset_beats`` and ``reset_sweep`` (fail on release 1.1's RTL); sign-off
+       ``slack`` and ``crossings`` on release 2.0's layout
+   * - R2
+     - A link reset that cut no flit was invisible to the far end. With a write's command slot and three data slots
+       ending one flit and its last data slot in the next, ``rst_tx_n`` pulsed in the idle gap between the two (or
+       ``rst_core_n`` for two core cycles) dropped the second flit with the FIFO. The far end, which saw the lanes
+       exactly as between any two flits, kept the partial write and never raised ``credit_idle``; ``LINK`` read 0x2
+       from then on and nothing more was sent.
+     - high
+     - After every link flush the transmit side sends the link reset mark, one ``clk_tx`` cycle with every lane valid
+       low and every data bit one, in the first cycle of its release state, before any later flit
+       (``rqp_crossing_fifo``, ``rqp_lane_tx``). On the mark the far end drops a flit not received whole and every
+       request received in part.
+     - bench runs ``reset_gap`` and ``reset_beats`` with a far end that sees only the lanes (fail on release 1.1's
+       RTL)

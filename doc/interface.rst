@@ -197,7 +197,8 @@ Once ``valid`` is high it stays high, with the beat unchanged, until the beat is
 packet. ``ready`` comes from a register and does not depend on ``valid`` in the same cycle. Outside reset, ``ready``
 is high exactly when the channel holds fewer than 32 writes and fewer than 64 reads, or a write's remaining beats are
 due, so that a whole packet of either kind always has room. Once the first beat of a write is taken, its remaining
-three beats are already provided for. ``ready`` is low while the ``clk_core`` logic is in reset.
+three beats are already provided for. ``ready`` falls at the edge before the one at which the ``clk_core`` logic
+takes a reset, and stays low until the reset ends ("Resets").
 
 Packets
 ~~~~~~~
@@ -363,7 +364,8 @@ Lanes
 ~~~~~
 
 A flit is sent only when all four of its beats are in the crossing FIFO, on four consecutive ``clk_tx`` cycles. All
-32 lane valids are high in those cycles and low otherwise. While valid is low, lane data is zero. Lane l of group A
+32 lane valids are high in those cycles and low otherwise. While valid is low, lane data is zero, except in the link
+reset mark ("Resets"). Lane l of group A
 (l = 0 to 15) carries beat bytes 2l (bits 7:0 of the lane) and 2l+1 (bits 15:8) in normal order, and bytes 2(15-l)
 and 2(15-l)+1 in reversed order. Lane l of group B carries bytes 32+2l and 33+2l in normal order, and 32+2(15-l) and
 33+2(15-l) in reversed order. The order of each group is its bit in the lane-order register, taken at the start of
@@ -452,13 +454,52 @@ first, and any T above 32 puts reads first.
 Resets
 ------
 
-``rst_core_n`` and ``rst_tx_n`` are asserted asynchronously and released synchronously, each by a two-stage reset
-synchronizer of its own domain. A reset of either domain is a link reset. The far end learns of it from the link
-(the lanes stop). It must drop a flit that it has not received whole, with every request in it, and must keep and
-complete the requests of the flits that it has received whole.
+``rst_core_n`` and ``rst_tx_n`` are asserted asynchronously and released synchronously. Each enters a reset
+synchronizer of its own domain, which holds an assertion of any length until two edges after its release and then
+synchronizes it once more, so that a reset reaches the logic only on rising edges of its own clock. A reset of
+either domain is a link reset.
+
+Edges are counted in the domain's own clock, edge 1 being the first rising edge after the assertion or the release.
+An assertion or release within a flip-flop's setup and hold window of an edge may count from the next edge instead.
+
+.. list-table:: Reset timing
+   :header-rows: 1
+
+   * - edge
+     - after the assertion
+     - after the release
+   * - 1 and 2
+     - as before the assertion
+     - in reset
+   * - 3
+     - every ``req<c>_ready`` and ``status_valid`` fall, and ``status_data`` and ``status_tag`` become zero; a beat
+       transferred at this edge is taken as usual
+     - in reset
+   * - 4
+     - the domain takes its reset: every register takes its reset value, the crossing FIFO takes no write, and the
+       lanes are idle from this edge
+     - in reset
+   * - 5
+     - in reset
+     - in reset; ``ready`` rises
+   * - 6
+     - in reset
+     - the first beat can be transferred; a beat offered earlier waits for ``ready``
 
 While the ``clk_core`` logic is in reset, every ``req<c>_ready`` is low, ``status_valid`` is low and the credit-return
-bus is ignored. While the ``clk_tx`` logic is in reset, every lane valid is low and lane data is zero.
+bus is ignored. While the ``clk_tx`` logic is in reset, every lane valid is low and lane data is zero. Beats launched
+at ``clk_tx`` edges 1 to 3 after an assertion are sent as usual, and the PHY captures each at the next edge.
+
+A core reset ends every packet in progress. The requesters are reset with ``rst_core_n`` or abandon a packet that it
+cuts, and the first beat offered after it starts a packet.
+
+At power-on, both resets must be asserted together for at least four edges of each clock. Until the third
+``clk_core`` edge with ``rst_core_n`` low, ``ready`` and ``status_valid`` are undefined, and until the fourth
+``clk_tx`` edge with ``rst_tx_n`` low, the lanes are. The PHY must not take a flit from the lanes before that
+``clk_tx`` edge, for example by starting the link only after ``rst_tx_n`` is released.
+
+Link flush
+~~~~~~~~~~
 
 A link reset runs a flush between the two domains:
 
@@ -467,30 +508,33 @@ A link reset runs a flush between the two domains:
    starts no more flits.
 #. The core side empties the FIFO (the flits not yet sent are dropped), resets the scheduler, the slot streams, the
    packer and the beat register, and sets the flit sequence number to 0.
+#. The transmit side sends the link reset mark.
 #. Both sides start again. The first flit after a link reset starts with its header.
+
+The link reset mark is one ``clk_tx`` cycle in which every lane valid is low and every lane data bit is one. Normal
+operation never sends it, since lane data is zero whenever valid is low, and it spends no credit. It follows every
+link reset, whether or not the reset cut a flit, and comes before the first flit after the reset. The far end
+learns of every link reset from the mark. On the mark it drops a flit that it has not received whole, with every
+request in it, and every request that it has received only in part (a write whose remaining data slots were in a
+flit that was not sent), and keeps and completes the requests that it has received whole.
 
 A reset of ``clk_core`` resets the whole core domain. Buffers are emptied, registers take their reset values and the
 counts restart at zero. The transmit side finishes its started flit and drops the rest.
 
-A reset of ``clk_tx`` alone cuts the flit on the lanes. The core side keeps its buffers and registers. A write whose
+A reset of ``clk_tx`` alone cuts a flit that is on the lanes at the edge at which it acts. The core side keeps its buffers and registers. A write whose
 slots were only partly placed in flits that were sent (or not placed at all) is sent again from its command slot.
 A request whose slots were all placed, but not all in flits that were sent whole, is lost, and counted in the
-channel's lost-request count. A request transferred 4 or more ``clk_core`` cycles after ``rst_tx_n`` is asserted is
-not lost. A flit counts as sent once all four of its beats have been on the lanes.
+channel's lost-request count. A request transferred 8 or more ``clk_core`` cycles after ``rst_tx_n`` is asserted is
+not lost. A flit counts as sent once its fourth beat has been launched. The PHY captures that beat at the next edge,
+which no reset can prevent, since the lanes change only on edges.
 
 After every link reset each credit pool restarts with nothing outstanding, and no slot is placed until
 ``credit_idle`` has been sampled high after the flush has ended (``LINK`` bit 0 low). Returns up to and including
 that cycle are dropped and not counted, since they belong to requests sent before the reset. The lost-request count
-changes only after a transmit reset that arrives while the link runs, never after a core reset. Integration must drive ``credit_idle`` high only while the far end holds
-no request of this link, has no return left to send and has no flit sent before the reset still in flight.
-
-At power-on, both resets must be asserted together for at least two edges of each clock.
-
-A core reset ends every packet in progress. The requesters are reset with ``rst_core_n`` or abandon a packet that it
-cuts, and the first beat offered after it starts a packet.
-
-After ``rst_core_n`` is released, ``ready`` rises at the third ``clk_core`` edge, so the first transfer is at the
-fourth; a beat offered earlier waits for ``ready``.
+changes only after a transmit reset that arrives while the link runs, never after a core reset. Integration must
+drive ``credit_idle`` high only while the far end holds no request of this link, has no return left to send and has
+no flit sent before the reset still in flight. After a link reset the far end meets the first condition only once
+it has acted on the mark.
 
 Where requests meet
 -------------------
@@ -525,4 +569,4 @@ Where requests meet
    * - two lane-order writes in consecutive cycles
      - the lanes end with the second value; a flit may or may not use the first
    * - a beat offered before ``ready`` rises after a reset
-     - waits for ``ready``, which rises at the third edge after the release
+     - waits for ``ready``, which rises at the fifth edge after the release

@@ -97,7 +97,8 @@ slot, clears the pools and waits for ``credit_idle``.
 The far end takes a flit only when the whole flit has arrived. It performs reads and writes in slot order on a
 memory of two words, keeps each request's credits until it returns them, and returns them later in any amount and
 in any order between pools. It drops its open write at a link reset. An extra return one above the read count
-tests the drop rule.
+tests the drop rule. The model's far end sees the reset itself. In the design it learns of the reset from the link
+reset mark that follows every flush, which the model does not contain.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -233,8 +234,9 @@ core edges.
 Every crossing is a two-stage synchronizer. A change made since the last receiving edge can be caught by the
 first stage one edge late, and the bits of a Gray pointer that jumps are caught as any mix of old and new, as the
 1111 ps bound on the crossing paths allows. The pointer synchronizers are cleared by the reset of their receiving
-domain, and the request and status synchronizers have no reset. A reset synchronizer is asserted at once and
-released through its two flops, so a reset holds its domain for at least two edges.
+domain, and the request and status synchronizers have no reset. A reset of the model acts on the edge after its
+assertion and holds its domain for at least two edges. In the design a reset acts on the fourth edge after its
+assertion, and the model's reset stands for that edge, since a reset may come at any edge.
 
 At power-on every flop without a reset takes any value: the core state, the request, the transmit state, the
 acknowledge, the restart, the write and sent pointers and the stages of the request and status synchronizers.

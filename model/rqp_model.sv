@@ -20,8 +20,11 @@ package rqp_model_pkg;
   localparam int TYPE_WRITE = 2;
   localparam int TYPE_DATA = 3;
 
-  // a flit that starts this many transmit cycles after a core reset is asserted is new
-  localparam real OLD_FLIT_WINDOW = 5.5;
+  // an old flit's first beat follows a core reset's assertion by at most this many periods of each clock
+  localparam int OLD_FLIT_PERIODS = 4;
+
+  // a request transferred this many core cycles or more after a transmit reset is asserted is never lost
+  localparam int LOST_CYCLES = 8;
 
   // placement to lanes is bounded by this many core cycles when limits are judged
   localparam real LIMIT_WINDOW = 150.0;
@@ -72,6 +75,7 @@ package rqp_model_pkg;
     bit expect_given;
     bit [63:0] expect_value;
     bit [63:0] expect_care;
+    bit [63:0] decoy;
   } packet_t;
 
   typedef struct {
@@ -81,6 +85,7 @@ package rqp_model_pkg;
     bit [3:0][15:0] mask;
     realtime ingress_time;
     bit timed;
+    bit delivered;
   } request_t;
 
   // far end's view of one channel's stream
@@ -215,7 +220,6 @@ package rqp_model_pkg;
     epoch_model current;
     epoch_model previous;
     bit previous_valid;
-    realtime previous_deadline;
 
     // registers as the ports see them
     bit [23:0] limit[CHANNELS];
@@ -231,8 +235,16 @@ package rqp_model_pkg;
     bit link_reset_active;
     realtime link_reset_time;
     realtime core_reset_time;
+    realtime core_reset_fall;
     bit tx_reset_seen;
     realtime tx_reset_time;
+    bit lanes_only;
+    int marks;
+    int cut_flits;
+    int dropped_partial;
+    realtime old_flit_latest;
+    int old_flits;
+    int lost_cycle_latest;
 
     status_expect_t status_expect[$];
 
@@ -277,7 +289,6 @@ package rqp_model_pkg;
       current = new();
       previous = null;
       previous_valid = 0;
-      previous_deadline = 0;
       priority_threshold = PRIORITY_RESET;
       lane_order = 0;
       foreach (limit[c]) begin
@@ -290,8 +301,16 @@ package rqp_model_pkg;
       link_reset_active = 1;
       link_reset_time = 0;
       core_reset_time = -1.0;
+      core_reset_fall = -1.0;
       tx_reset_seen = 0;
       tx_reset_time = 0;
+      lanes_only = 0;
+      marks = 0;
+      cut_flits = 0;
+      dropped_partial = 0;
+      old_flit_latest = -1.0;
+      old_flits = 0;
+      lost_cycle_latest = -1000000;
       errors = 0;
       flits = 0;
       full_flits = 0;
@@ -346,6 +365,7 @@ package rqp_model_pkg;
       request.mask = packet.mask;
       request.ingress_time = edge_time;
       request.timed = packet.timed;
+      request.delivered = 0;
       current.channel[c].requests.push_back(request);
       if (request.is_write)
         current.channel[c].writes.push_back(current.channel[c].requests.size() - 1);
@@ -415,11 +435,13 @@ package rqp_model_pkg;
 
     // resets
 
-    function void core_reset(realtime when);
+    // Called at the edge at which the clk_core registers take the reset. Transfers up to the edge before belong to
+    // the epoch that the reset empties.
+    function void core_reset(realtime fall, realtime when);
       core_reset_time = when;
+      core_reset_fall = fall;
       previous = current;
       previous_valid = 1;
-      previous_deadline = when + OLD_FLIT_WINDOW * tx_period;
       current = new();
       foreach (limit[c]) begin
         limit[c] = LIMIT_RESET;
@@ -431,26 +453,74 @@ package rqp_model_pkg;
       lane_order = 0;
       order_history.push_back('{when, 2'b00});
       status_expect.delete();
-      link_reset_active = 1;
-      link_reset_time = when;
+      if (!lanes_only) begin
+        link_reset_active = 1;
+        link_reset_time = when;
+      end
       header_previous_valid = 0;
     endfunction
 
+    // Called at the assertion of rst_tx_n. The far end acts on the reset only at the link reset mark.
     function void tx_reset(realtime when);
+      foreach (current.channel[c])
+        current.channel[c].cursor.resync_time = when + LOST_CYCLES * core_period;
+      if (!lanes_only) begin
+        link_reset_active = 1;
+        link_reset_time = when;
+      end
+      tx_reset_seen = 1;
+      tx_reset_time = when;
+    endfunction
+
+    // the epoch whose flits are on the lanes: an old one until the mark that follows a core reset
+    function epoch_model receiving();
+      return previous_valid ? previous : current;
+    endfunction
+
+    function bit partial_write_held();
+      epoch_model epoch;
+      epoch = receiving();
+      foreach (epoch.channel[c])
+        if (epoch.channel[c].cursor.write_open)
+          return 1;
+      return 0;
+    endfunction
+
+    // The far end acts on the link reset mark: a write received in part is dropped, and every channel's stream
+    // starts again from its next command slot.
+    function void link_mark(realtime when);
+      marks++;
+      if (previous_valid) begin
+        foreach (previous.channel[c])
+          if (previous.channel[c].cursor.write_open)
+            dropped_partial++;
+        previous_valid = 0;
+      end
       foreach (current.channel[c]) begin
+        if (current.channel[c].cursor.write_open)
+          dropped_partial++;
         current.channel[c].cursor.resync_read = 1;
         current.channel[c].cursor.resync_write = 1;
-        current.channel[c].cursor.resync_time = when + 10 * core_period;
         current.channel[c].cursor.write_open = 0;
         current.channel[c].cursor.data_seen = 0;
         current.channel[c].cursor.first_write_floor = current.channel[c].cursor.next_write;
       end
       current.flit_sequence = 0;
-      link_reset_active = 1;
-      link_reset_time = when;
-      tx_reset_seen = 1;
-      tx_reset_time = when;
+      if (lanes_only) begin
+        link_reset_active = 1;
+        link_reset_time = when;
+      end
       header_previous_valid = 0;
+    endfunction
+
+    // core cycle after the last transmit reset in which a request now counted lost was transferred
+    function void note_lost(request_t request);
+      int cycles;
+      if (!tx_reset_seen)
+        return;
+      cycles = $rtoi($ceil((request.ingress_time - tx_reset_time) / core_period - 0.001));
+      if (cycles > lost_cycle_latest)
+        lost_cycle_latest = cycles;
     endfunction
 
     // the far end raises credit_idle: pools restart empty from here
@@ -613,6 +683,20 @@ package rqp_model_pkg;
       latency_samples.push_back(cycles);
     endfunction
 
+    function bit may_be_lost(channel_model ch, cursor_t cursor, int request_index);
+      return ch.requests[request_index].ingress_time < cursor.resync_time - 0.001;
+    endfunction
+
+    // a request that the stream after a link reset passes over is lost
+    function void skip(channel_model ch, cursor_t cursor, int request_index, int c);
+      if (!may_be_lost(ch, cursor, request_index))
+        note($sformatf("channel %0d %s %0d transferred %0.3f ns after the transmit reset was lost", c,
+                       ch.requests[request_index].is_write ? "write" : "read", request_index,
+                       ch.requests[request_index].ingress_time - tx_reset_time));
+      else if (local_commit)
+        note_lost(ch.requests[request_index]);
+    endfunction
+
     function int read_slot(channel_model ch, inout cursor_t cursor, int c, bit [127:0] content, bit two,
                            realtime launch);
       int first;
@@ -634,8 +718,7 @@ package rqp_model_pkg;
           return 0;
         end
         for (int j = cursor.next_read; j < first; j++)
-          if (ch.requests[ch.reads[j]].ingress_time > cursor.resync_time)
-            note($sformatf("channel %0d read %0d taken after the link reset was skipped", c, ch.reads[j]));
+          skip(ch, cursor, ch.reads[j], c);
         cursor.lost += first - cursor.next_read;
         cursor.next_read = first;
         cursor.resync_read = 0;
@@ -653,6 +736,7 @@ package rqp_model_pkg;
         end
         void'(rule_read_clear(ch, cursor, request_index, c));
         if (local_commit) begin
+          ch.requests[request_index].delivered = 1;
           delivered_reads++;
           if (ch.requests[request_index].timed)
             record_latency(ch.requests[request_index], launch);
@@ -687,8 +771,7 @@ package rqp_model_pkg;
           note($sformatf("channel %0d write %0d sent again after a younger same-address read passed it", c,
                          ch.writes[index]));
         for (int j = cursor.next_write; j < index; j++)
-          if (ch.requests[ch.writes[j]].ingress_time > cursor.resync_time)
-            note($sformatf("channel %0d write %0d taken after the link reset was skipped", c, ch.writes[j]));
+          skip(ch, cursor, ch.writes[j], c);
         cursor.lost += index - cursor.next_write;
         cursor.next_write = index;
         cursor.resync_write = 0;
@@ -709,9 +792,7 @@ package rqp_model_pkg;
       if (cursor.next_read < ch.reads.size() && ch.reads[cursor.next_read] < request_index) begin
         if (cursor.resync_read) begin
           while (cursor.next_read < ch.reads.size() && ch.reads[cursor.next_read] < request_index) begin
-            if (ch.requests[ch.reads[cursor.next_read]].ingress_time > cursor.resync_time)
-              note($sformatf("channel %0d read %0d taken after the link reset was skipped", c,
-                             ch.reads[cursor.next_read]));
+            skip(ch, cursor, ch.reads[cursor.next_read], c);
             cursor.lost++;
             cursor.next_read++;
           end
@@ -743,9 +824,11 @@ package rqp_model_pkg;
       if (cursor.data_seen == 4) begin
         cursor.write_open = 0;
         cursor.data_seen = 0;
-        cursor.next_write++;
-        if (local_commit)
+        if (local_commit) begin
+          ch.requests[request_index].delivered = 1;
           delivered_writes++;
+        end
+        cursor.next_write++;
       end
       return 1;
     endfunction
@@ -774,12 +857,19 @@ package rqp_model_pkg;
       if (trace_flits && commit)
         $display("%0.3f flit start %0.3f header %h", $realtime, beat_time[0], header);
 
-      if (previous_valid && beat_time[0] < previous_deadline) begin
+      // flits ahead of the mark that follows a core reset belong to the emptied epoch
+      if (previous_valid) begin
         epoch = previous;
+        if (beat_time[0] - core_reset_fall > OLD_FLIT_PERIODS * (core_period + tx_period) + 0.01)
+          note($sformatf("flit started %0.3f ns after a core reset was asserted: too late for an old flit, and no %s",
+                         beat_time[0] - core_reset_fall, "link reset mark came before it"));
+        if (commit) begin
+          old_flits++;
+          if (beat_time[0] - core_reset_fall > old_flit_latest)
+            old_flit_latest = beat_time[0] - core_reset_fall;
+        end
       end else begin
         epoch = current;
-        if (previous_valid && commit)
-          previous_valid = 0;
         if (link_reset_active && beat_time[0] > link_reset_time)
           note("flit started during a link reset, before credit_idle was raised");
       end
@@ -912,11 +1002,15 @@ package rqp_model_pkg;
       ch = current.channel[c];
       lost = ch.cursor.lost;
       for (int j = ch.cursor.next_read; j < ch.reads.size(); j++)
-        if (ch.cursor.resync_read && ch.requests[ch.reads[j]].ingress_time < ch.cursor.resync_time)
+        if (ch.cursor.resync_read && may_be_lost(ch, ch.cursor, ch.reads[j])) begin
+          note_lost(ch.requests[ch.reads[j]]);
           lost++;
+        end
       for (int j = ch.cursor.next_write; j < ch.writes.size(); j++)
-        if (ch.cursor.resync_write && ch.requests[ch.writes[j]].ingress_time < ch.cursor.resync_time)
+        if (ch.cursor.resync_write && may_be_lost(ch, ch.cursor, ch.writes[j])) begin
+          note_lost(ch.requests[ch.writes[j]]);
           lost++;
+        end
       return lost;
     endfunction
 
@@ -928,10 +1022,10 @@ package rqp_model_pkg;
       foreach (current.channel[c]) begin
         ch = current.channel[c];
         for (int j = ch.cursor.next_read; j < ch.reads.size(); j++)
-          if (!(ch.cursor.resync_read && ch.requests[ch.reads[j]].ingress_time < ch.cursor.resync_time))
+          if (!(ch.cursor.resync_read && may_be_lost(ch, ch.cursor, ch.reads[j])))
             total++;
         for (int j = ch.cursor.next_write; j < ch.writes.size(); j++)
-          if (!(ch.cursor.resync_write && ch.requests[ch.writes[j]].ingress_time < ch.cursor.resync_time))
+          if (!(ch.cursor.resync_write && may_be_lost(ch, ch.cursor, ch.writes[j])))
             total++;
       end
       return total;
@@ -942,11 +1036,11 @@ package rqp_model_pkg;
       foreach (current.channel[c]) begin
         ch = current.channel[c];
         for (int j = ch.cursor.next_read; j < ch.reads.size(); j++)
-          if (!(ch.cursor.resync_read && ch.requests[ch.reads[j]].ingress_time < ch.cursor.resync_time))
+          if (!(ch.cursor.resync_read && may_be_lost(ch, ch.cursor, ch.reads[j])))
             fail($sformatf("channel %0d read %0d (%h) never delivered", c, ch.reads[j],
                            ch.requests[ch.reads[j]].cmd));
         for (int j = ch.cursor.next_write; j < ch.writes.size(); j++)
-          if (!(ch.cursor.resync_write && ch.requests[ch.writes[j]].ingress_time < ch.cursor.resync_time))
+          if (!(ch.cursor.resync_write && may_be_lost(ch, ch.cursor, ch.writes[j])))
             fail($sformatf("channel %0d write %0d (%h) never delivered", c, ch.writes[j],
                            ch.requests[ch.writes[j]].cmd));
         if (ch.cursor.write_open)

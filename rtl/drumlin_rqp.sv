@@ -62,7 +62,10 @@ module drumlin_rqp
   localparam int INDEX_BITS = $clog2(WINDOW_DEPTH);
 
   logic core_reset;
+  logic core_reset_early;
   logic tx_reset;
+  logic tx_reset_early;
+  logic link_mark;
 
   // request ports by channel
   logic [3:0]          request_valid;
@@ -184,14 +187,16 @@ module drumlin_rqp
   // resets and forwarded clocks
   rqp_reset_sync u_core_reset_sync (
     .clock      (clk_core),
-    .reset_n_in (rst_core_n),
-    .reset      (core_reset)
+    .reset_n_in  (rst_core_n),
+    .reset_early (core_reset_early),
+    .reset       (core_reset)
   );
 
   rqp_reset_sync u_tx_reset_sync (
     .clock      (clk_tx),
-    .reset_n_in (rst_tx_n),
-    .reset      (tx_reset)
+    .reset_n_in  (rst_tx_n),
+    .reset_early (tx_reset_early),
+    .reset       (tx_reset)
   );
 
   rqp_clock_forward u_forward_a (
@@ -235,6 +240,7 @@ module drumlin_rqp
     ) u_ingress (
       .clock             (clk_core),
       .reset             (core_reset),
+      .port_reset        (core_reset_early),
       .req_valid         (request_valid[c]),
       .req_cmd           (request_command[c]),
       .req_data          (request_data[c]),
@@ -455,6 +461,7 @@ module drumlin_rqp
   rqp_config u_config (
     .clock           (clk_core),
     .reset           (core_reset),
+    .port_reset      (core_reset_early),
     .config_valid    (config_valid),
     .config_write    (config_write),
     .config_index    (config_index),
@@ -492,7 +499,8 @@ module drumlin_rqp
     .read_data        (fifo_read_data),
     .read_valid       (fifo_read_valid),
     .read_beat        (fifo_read_beat),
-    .tx_lane_order    (tx_lane_order)
+    .tx_lane_order    (tx_lane_order),
+    .link_mark        (link_mark)
   );
 
   rqp_lane_tx u_lane_tx (
@@ -502,6 +510,7 @@ module drumlin_rqp
     .read_valid    (fifo_read_valid),
     .read_beat     (fifo_read_beat),
     .tx_lane_order (tx_lane_order),
+    .link_mark     (link_mark),
     .lane_a_data   (lane_a_data),
     .lane_a_valid  (lane_a_valid),
     .lane_b_data   (lane_b_data),

@@ -3,6 +3,7 @@ module rqp_config
 (
   input  logic               clock,
   input  logic               reset,
+  input  logic               port_reset,
 
   // configuration packet in the channel 0 ingress register
   input  logic               config_valid,
@@ -101,8 +102,9 @@ module rqp_config
     endcase
   end
 
+  // the status port falls silent one edge ahead of the reset, as ready does
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (port_reset) begin
       status_valid <= 1'b0;
       status_word <= 32'd0;
       status_tag <= 8'd0;

@@ -225,9 +225,18 @@ module rqp_credit_pool
     end
   end
 
+  // the state before the first reset is undefined, so the checks start after it
+  logic reset_seen;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // invariants
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       for (int c = 0; c < 4; c++) begin
         if (take_read[c] || take_pair[c]) begin
           assert (room_read[c]);

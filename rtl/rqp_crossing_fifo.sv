@@ -16,7 +16,8 @@ module rqp_crossing_fifo (
   output logic [511:0] read_data,
   output logic         read_valid,
   output logic [1:0]   read_beat,
-  output logic [1:0]   tx_lane_order
+  output logic [1:0]   tx_lane_order,
+  output logic         link_mark
 );
 
   typedef enum logic [1:0] {
@@ -297,6 +298,10 @@ module rqp_crossing_fifo (
       endcase
     end
   end
+
+  // Every flush passes RELEASE, after the drain has ended the last flit and before the next one can start. Its
+  // first cycle sends the link reset mark, so the far end learns of every link reset, one that cut no flit too.
+  assign link_mark = (tx_state == TX_RELEASE) && (tx_count == 2'd0);
 
   assign pointer_clear = ((tx_state == TX_ACKED) || ((tx_state == TX_WAIT) && tx_ack)) && !flush_request_tx;
 

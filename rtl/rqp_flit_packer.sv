@@ -282,9 +282,18 @@ module rqp_flit_packer
     end
   end
 
+  // the state before the first reset is undefined, so the checks start after it
+  logic reset_seen;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // invariants
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       for (int j = 0; j < 4; j++) begin
         assert ((select[j] & (select[j] - 4'd1)) == 4'd0);
       end

@@ -5,6 +5,7 @@ module rqp_ingress
 ) (
   input  logic         clock,
   input  logic         reset,
+  input  logic         port_reset,
 
   // request port
   input  logic         req_valid,
@@ -100,11 +101,19 @@ module rqp_ingress
       next_beat <= 2'd0;
       write_count <= 6'd0;
       reads_held <= 7'd0;
-      req_ready <= 1'b0;
     end else begin
       next_beat <= next_beat_after;
       write_count <= writes_after + {5'd0, write_taken};
       reads_held <= reads_after + {6'd0, read_taken};
+    end
+  end
+
+  // Ready falls one edge ahead of the reset, so no beat is transferred at the edge at which the ingress
+  // register takes its reset, and rises once the reset has ended.
+  always_ff @(posedge clock) begin
+    if (port_reset) begin
+      req_ready <= 1'b0;
+    end else begin
       req_ready <= transfer ? (first ? ready_first : ready_later) : ready_idle;
     end
   end
@@ -180,9 +189,18 @@ module rqp_ingress
     end
   end
 
+  // the state before the first reset is undefined, so the checks start after it
+  logic reset_seen;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // invariants
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       buffer_limits: assert ((write_count <= 6'd32) && (reads_held <= 7'd64));
     end
   end

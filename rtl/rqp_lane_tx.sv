@@ -5,6 +5,7 @@ module rqp_lane_tx (
   input  logic         read_valid,
   input  logic [1:0]   read_beat,
   input  logic [1:0]   tx_lane_order,
+  input  logic         link_mark,
   output logic [255:0] lane_a_data,
   output logic [15:0]  lane_a_valid,
   output logic [255:0] lane_b_data,
@@ -78,11 +79,15 @@ module rqp_lane_tx (
     end
   end
 
-  // lane output registers
+  // lane output registers. Between flits every bit is zero, except in the link reset mark, where every data bit
+  // is one with the valids low; no flit is read then.
   always_ff @(posedge clk_tx) begin
-    if (tx_reset || !read_valid) begin
+    if (tx_reset) begin
       lane_a_data <= '0;
       lane_b_data <= '0;
+    end else if (!read_valid) begin
+      lane_a_data <= {256{link_mark}};
+      lane_b_data <= {256{link_mark}};
     end else begin
       lane_a_data <= lanes_a_next;
       lane_b_data <= lanes_b_next;

@@ -98,9 +98,18 @@ module rqp_read_queue (
   assign enter_bypass = bypass;
   assign enter_command = staging_valid ? staging : read_command;
 
+  // the state before the first reset is undefined, so the checks start after it
+  logic reset_seen;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // invariants
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       queue_within_depth: assert (7'(write_pointer - placed_pointer) <= 7'd64);
       fetch_within_queue: assert (7'(fetch_pointer - placed_pointer) <= 7'(write_pointer - placed_pointer));
       if (fetch && read_valid) begin

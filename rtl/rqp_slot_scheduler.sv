@@ -219,9 +219,18 @@ module rqp_slot_scheduler
     end
   end
 
+  // the state before the first reset is undefined, so the checks start after it
+  logic reset_seen;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // invariants
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       granted_within_beat: assert (({2'd0, grant[0]} + {2'd0, grant[1]} + {2'd0, grant[2]} + {2'd0, grant[3]}) <= free);
       if (blocked) begin
         nothing_granted_when_blocked: assert ((grant == 4'd0) && !flit_end);

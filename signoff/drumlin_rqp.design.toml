@@ -50,7 +50,7 @@ reason = "flip-flops are swapped for scan flip-flops and stitched into eight cha
 scheme = "reset"
 from = ["rst_core_n", "rst_tx_n"]
 modes = ["func"]
-reason = "asynchronous assertion, two-stage synchronous release in each domain"
+reason = "in each domain the reset sets two flip-flops at once, which release it synchronously, and two more synchronize their output again, so the logic sees the assertion and the release on clock edges"
 
 # crossings of the link flush and the lane order, each into a two-stage synchronizer in u_crossing_fifo
 [[crossing]]

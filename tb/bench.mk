@@ -11,17 +11,17 @@ BENCH_KIT_CELLS := $(BENCH_KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(BENCH_
 # one run a line, plusargs separated by spaces
 define BENCH_RUNS
 +test=workload
-+test=idle_read
-+test=light_reads
++test=idle_read,light_reads
 +test=ordering
 +test=passing_reads
++test=held_write_wrap
 +test=credits
 +test=config
 +test=backpressure
 +test=reset_core
 +test=reset_tx
-+test=random +seed=1
-+test=random +seed=2
++test=random +seed=1 +rounds=2
++test=reset_ports,reset_beats,reset_sweep,reset_gap
 endef
 export BENCH_RUNS
 

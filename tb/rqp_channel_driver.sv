@@ -4,6 +4,7 @@ module rqp_channel_driver
   input  logic         clk_core,
   input  logic [1:0]   channel,
   input  logic         core_reset_edge,
+  input  logic         port_closed,
   input  logic         ready,
   output logic         valid,
   output logic [63:0]  cmd,
@@ -23,6 +24,7 @@ module rqp_channel_driver
   longint ready_low_cycles = 0;
   longint since_reset = 0;
   longint cycle = 0;
+  bit defined = 0;
   realtime edge_time = 0;
 
   always @(posedge clk_core) begin
@@ -99,13 +101,15 @@ module rqp_channel_driver
     end
 
     ready_seen = ready;
-    if (core_reset_edge && ready)
-      model.fail($sformatf("req%0d_ready high while clk_core logic is in reset", c));
+    if (port_closed)
+      defined = 1;
+    if (port_closed && ready)
+      model.fail($sformatf("req%0d_ready high while the port is closed for a core reset", c));
 
     // Ready follows buffer space alone: high through a write, and between packets whenever a burst and a read
-    // entry are free. Requests not yet seen on the lanes bound those held. A core reset asserted since the last
-    // edge has emptied the model but not yet the ready register, so that edge is left out.
-    if (!core_reset_edge && !ready && !model.before_reset(edge_time)) begin
+    // entry are free. Requests not yet seen on the lanes bound those held. Ready is undefined until the power-on
+    // reset closes the port.
+    if (defined && !port_closed && !ready && !model.before_reset(edge_time)) begin
       int writes_held;
       int reads_held;
       writes_held = model.current.channel[c].writes.size() - model.current.channel[c].cursor.next_write;
@@ -145,7 +149,7 @@ module rqp_channel_driver
       last <= junk[40];
     end else if (active) begin
       valid <= 1;
-      cmd <= beat == 0 ? packet.cmd : unread_command();
+      cmd <= beat == 0 ? packet.cmd : packet.decoy != 0 ? packet.decoy ^ (64'(beat) << 40) : unread_command();
       data <= packet.data[beat];
       mask <= packet.mask[beat];
       last <= packet.last[beat];

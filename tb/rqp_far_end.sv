@@ -21,14 +21,24 @@ module rqp_far_end
 
   realtime tx_edge_time = 0;
   realtime last_valid_time = 0;
-  realtime tx_reset_fall = -1.0;
   int beat_count = 0;
+  int beat_index = -1;
   bit [3:0][255:0] raw_a = '0;
   bit [3:0][255:0] raw_b = '0;
   realtime beat_time[4] = '{0, 0, 0, 0};
   int next_channel = 0;
   int idle_wait = 0;
   bit [63:0] junk = 64'h2545_f491_4f6c_dd1d;
+
+  // link resets as the lanes show them, checked against the bench's reset edges
+  bit lanes_defined = 0;
+  bit tx_reset_before = 0;
+  bit core_reset_before = 0;
+  bit flit_cut = 0;
+  bit mark_before = 0;
+  bit mark_awaited = 0;
+  bit tx_mark_due = 0;
+  bit reset_since_flit = 0;
 
   initial begin
     credit_valid = 0;
@@ -39,40 +49,107 @@ module rqp_far_end
     credit_idle = 0;
   end
 
-  always @(negedge rst_tx_n)
-    tx_reset_fall = $realtime;
-
   always @(posedge clk_tx) begin
     tx_edge_time = $realtime;
   end
+
+  // Without lanes_only the far end also learns of a reset from the bench, at the edge at which it acts.
+  always @(negedge clk_core) begin
+    if (core_reset_edge && !core_reset_before) begin
+      reset_since_flit = 1;
+      if (!model.lanes_only)
+        mark_awaited = 1;
+    end
+    core_reset_before = core_reset_edge;
+  end
+
+  function automatic bit holds_nothing();
+    return model.far_end_empty() && beat_count == 0 && !model.partial_write_held();
+  endfunction
+
+  function automatic void take_mark();
+    if (mark_before)
+      model.fail("link reset mark longer than one clk_tx cycle");
+    if (!reset_since_flit)
+      model.fail("link reset mark with no reset since the last flit");
+    if (beat_count != 0) begin
+      if (!flit_cut)
+        model.fail($sformatf("link reset mark right after beat %0d of a flit", beat_count - 1));
+      model.cut_flits++;
+    end
+    beat_count = 0;
+    flit_cut = 0;
+    tx_mark_due = 0;
+    mark_awaited = 0;
+    if (model.trace_flits)
+      $display("%0.3f link reset mark", $realtime);
+    model.link_mark($realtime);
+  endfunction
+
+  function automatic void flit_started();
+    if (tx_mark_due)
+      model.fail("flit started after a transmit reset with no link reset mark before it");
+    if (!model.previous_valid)
+      reset_since_flit = 0;
+  endfunction
 
   // flits as they leave the lanes
   always @(negedge clk_tx) begin
     bit all_high;
     bit all_low;
+    bit acting;
     all_high = &lane_a_valid && &lane_b_valid;
     all_low = lane_a_valid == 0 && lane_b_valid == 0;
-    if (!all_high && !all_low)
-      model.fail($sformatf("lane valids disagree: a %h b %h", lane_a_valid, lane_b_valid));
-    if (tx_reset_edge && !all_low)
-      model.fail("lane valid high while clk_tx logic is in reset");
-    if (!all_high) begin
-      if (lane_a_data != 0 || lane_b_data != 0)
-        model.fail("lane data not zero while valid is low");
-      if (beat_count != 0) begin
-        if (tx_reset_fall < beat_time[0])
-          model.fail($sformatf("flit stopped after %0d beats", beat_count));
-        beat_count = 0;
-      end
-    end else begin
-      last_valid_time = $realtime;
-      raw_a[beat_count] = lane_a_data;
-      raw_b[beat_count] = lane_b_data;
-      beat_time[beat_count] = tx_edge_time;
-      beat_count++;
-      if (beat_count == 4) begin
-        receive_flit();
-        beat_count = 0;
+    acting = tx_reset_edge && !tx_reset_before;
+    tx_reset_before = tx_reset_edge;
+    if (acting) begin
+      lanes_defined = 1;
+      reset_since_flit = 1;
+      tx_mark_due = 1;
+      if (!model.lanes_only)
+        mark_awaited = 1;
+    end
+
+    // the lanes are undefined until the power-on reset acts
+    beat_index = -1;
+    if (lanes_defined) begin
+      if (!all_high && !all_low)
+        model.fail($sformatf("lane valids disagree: a %h b %h", lane_a_valid, lane_b_valid));
+      if (tx_reset_edge && (!all_low || lane_a_data != 0 || lane_b_data != 0))
+        model.fail("lanes not idle while clk_tx logic is in reset");
+      if (!all_high && &lane_a_data && &lane_b_data) begin
+        take_mark();
+        mark_before = 1;
+      end else if (!all_high) begin
+        mark_before = 0;
+        if (lane_a_data != 0 || lane_b_data != 0)
+          model.fail($sformatf("lane data with valid low is neither zero nor the link reset mark (%0d of 512 bits set)",
+                               $countones(lane_a_data) + $countones(lane_b_data)));
+        if (beat_count != 0 && !flit_cut) begin
+          if (!acting)
+            model.fail($sformatf("flit stopped after %0d beats with no transmit reset acting at that edge",
+                                 beat_count));
+          flit_cut = 1;
+        end
+      end else begin
+        mark_before = 0;
+        if (flit_cut) begin
+          model.fail($sformatf("flit resumed after %0d beats and a gap, with no link reset mark between", beat_count));
+          flit_cut = 0;
+          beat_count = 0;
+        end
+        if (beat_count == 0)
+          flit_started();
+        beat_index = beat_count;
+        last_valid_time = $realtime;
+        raw_a[beat_count] = lane_a_data;
+        raw_b[beat_count] = lane_b_data;
+        beat_time[beat_count] = tx_edge_time;
+        beat_count++;
+        if (beat_count == 4) begin
+          receive_flit();
+          beat_count = 0;
+        end
       end
     end
   end
@@ -173,11 +250,17 @@ module rqp_far_end
       credit_data <= junk[15:10];
     end
 
+    // Without lanes_only, credit_idle after a reset waits for the mark and for the bench's own conditions; with
+    // it, for the mark alone. Either way it is high only while the far end holds nothing of the link.
     if (model.link_reset_active) begin
-      conditions = !core_reset_edge && rst_core_n && model.far_end_empty() && model.inject.size() == 0 &&
-                   $realtime - last_valid_time > 8 * model.tx_period && !have &&
-                   ((!tx_reset_edge && rst_tx_n) || (model.idle_in_tx_reset && model.tx_reset_seen &&
-                                                      $realtime - model.tx_reset_time > 8 * model.core_period));
+      if (model.lanes_only)
+        conditions = holds_nothing() && model.inject.size() == 0 && !have;
+      else
+        conditions = !core_reset_edge && rst_core_n && holds_nothing() && model.inject.size() == 0 &&
+                     $realtime - last_valid_time > 8 * model.tx_period && !have &&
+                     ((!mark_awaited && !tx_reset_edge && rst_tx_n) ||
+                      (model.idle_in_tx_reset && model.tx_reset_seen &&
+                       $realtime - model.tx_reset_time > 8 * model.core_period));
       idle_wait = conditions ? idle_wait + 1 : 0;
       if (conditions && idle_wait > model.idle_delay + 3) begin
         credit_idle <= 1;
@@ -187,7 +270,7 @@ module rqp_far_end
         credit_idle <= 0;
       end
     end else begin
-      credit_idle <= model.far_end_empty() && !have;
+      credit_idle <= holds_nothing() && !have;
     end
   end
 
