@@ -9,8 +9,7 @@ THREADS ?= 8
 all: placed
 
 help:
-	@echo "targets: sim bench xcheck model synth floorplan placed check-floorplan signoff-early routed eco final views own-checks handoff-1.0 pin-map integration-figures layout-picture signoff clean"
-	@echo "release 1.1: eco1-src bench-eco1 bench-eco1-base xcheck-eco1 model-write-order eco1-synth eco1-patch eco1 eco1-final eco1-views eco1-own-checks eco1-scan-check eco1-wiring signoff-eco1 handoff eco1-picture eco1-pin-map eco1-integration-figures"
+	@echo "targets: sim bench xcheck model synth floorplan placed check-floorplan signoff-early routed eco tuned final views own-checks handoff pin-map integration-figures layout-picture signoff clean"
 
 include tb/bench.mk
 include model/murphi/model.mk
@@ -19,7 +18,6 @@ include flow/backend.mk
 include flow/handoff.mk
 include flow/picture.mk
 include flow/integration.mk
-include eco/eco.mk
 
 .PHONY: clean
 clean:

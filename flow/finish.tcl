@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] open.tcl]
 
-read_db $out/eco/$design_name.odb
+read_db $out/tuned/$design_name.odb
 
 # fill every row, taps kept; no decaps after routing, where they could break spacing to wires
 set fillers {}

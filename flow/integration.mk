@@ -12,4 +12,4 @@ pin-map: $(FLOW_OUT)/views/$(DESIGN)_SS.lib
 # clock arrivals and forwarded-clock delays for the chip's clock balancing, one corner a session
 integration-figures: $(foreach corner,$(INTEGRATION_CORNERS),$(FLOW_OUT)/reports/integration_figures_$(corner).txt)
 $(FLOW_OUT)/reports/integration_figures_%.txt: $(FLOW_OUT)/final/$(DESIGN).odb scripts/integration_figures.tcl scripts/open_stage.tcl flow/annotate.tcl
-	$(call run,integration_figures_$*,CORNER=$* STAGE=final $(BACKEND_RUN) scripts/integration_figures.tcl)
+	$(call run,integration_figures_$*,CORNER=$* STAGE=final $(LATE_RUN) scripts/integration_figures.tcl)

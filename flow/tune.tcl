@@ -4,18 +4,18 @@ source [file join $root scripts lane_procs.tcl]
 
 # Four kinds of in-place swap, each for a twin of the same footprint and pins, so that nothing moves and no wire
 # changes:
-# - a clock whose latest register or macro clock pin lies later than the insertion aim at SS gets the last clock
-#   cell ahead of that pin swapped for its SLVT twin, deepest first, so that as few other pins as possible move;
+# - a clock whose latest register or macro clock pin lies later than the insertion aim at SS, or more than the skew
+#   aim after its earliest pin, gets the last clock cell ahead of that pin swapped for its faster twin, deepest
+#   first, so that as few other pins as possible move;
 # - a lane whose window is wider than the specification's 60 ps at SS gets its latest bit's output driver swapped
 #   for its LVT twin;
 # - where the worst setup path at SS misses the setup aim, its slowest cell that has an LVT twin is swapped for it,
 #   until the aim is met;
 # - a pin whose slew at SS exceeds the slew aim gets its net's driver swapped for its LVT twin.
-# The aims keep 2 ps of the specification's limits (350 ps of insertion, 60 ps of window) and of release 1.1's setup
-# bar (+15 ps at SS) for fill, and 2% of the kit's slew limit (320 ps). The last two came with run r28, whose route
-# after the repair on extracted wires routed every signal net again and left one path at -2.4 ps and nine scan
-# enable pins up to 4.2 ps over the slew limit, as sign-off read them.
+# The aims keep 2 ps of the specification's limits (350 ps of insertion, 80 ps of skew, 60 ps of window) and of a
+# setup margin of +15 ps at SS, and 2% of the kit's slew limit (320 ps).
 set insertion_aim 348.0
+set skew_aim 78.0
 set lane_spread_aim 58.0
 set setup_aim 17.0
 set slew_aim 313.6
@@ -31,8 +31,8 @@ proc read_missing_lefs {} {
   }
 }
 
-set stage_in $::env(ECO1_STAGE_IN)
-set stage_name $::env(ECO1_STAGE_OUT)
+set stage_in $::env(TUNE_STAGE_IN)
+set stage_name $::env(TUNE_STAGE_OUT)
 set stage_out $out/$stage_name
 file mkdir $stage_out
 read_db $out/$stage_in/$design_name.odb
@@ -40,7 +40,7 @@ read_missing_lefs
 
 # Extraction reorders every wire and drops the router's patches, so the swaps are chosen in one session and
 # applied in a second one that never extracts.
-if {$::env(ECO1_TUNE_STEP) eq "apply"} {
+if {$::env(TUNE_STEP) eq "apply"} {
   set block [ord::get_db_block]
   set handle [open $stage_out/swaps.txt]
   set count 0
@@ -48,14 +48,14 @@ if {$::env(ECO1_TUNE_STEP) eq "apply"} {
     if {$line eq ""} continue
     lassign $line name master twin
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} { error "eco1_tune: $name is not a $master" }
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} { error "tune: $name is not a $master" }
     set new [[ord::get_db] findMaster $twin]
-    if {$new eq "NULL"} { error "eco1_tune: no master $twin" }
+    if {$new eq "NULL"} { error "tune: no master $twin" }
     $inst swapMaster $new
     incr count
   }
   close $handle
-  puts "eco1_tune: $count cells swapped"
+  puts "tune: $count cells swapped"
   write_db $stage_out/$design_name.odb
   exit 0
 }
@@ -71,16 +71,16 @@ read_constraints func
 proc swap_cell {name twin} {
   set lib_cell [get_lib_cells -quiet */$twin]
   if {[llength $lib_cell] != 1 || [[ord::get_db] findMaster $twin] eq "NULL"} {
-    error "eco1_tune: $twin has no Liberty or no layout in this session (VT_TAGS '$::vt_tags')"
+    error "tune: $twin has no Liberty or no layout in this session (VT_TAGS '$::vt_tags')"
   }
   replace_cell [get_cells $name] $lib_cell
   set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
-  if {$master ne $twin} { error "eco1_tune: $name is still a $master after the swap to $twin" }
+  if {$master ne $twin} { error "tune: $name is still a $master after the swap to $twin" }
 }
 
 # a cell's faster twin in the list of flavours ("" where there is none)
 proc twin_of {master order} {
-  if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem vt]} { error "eco1_tune: $master has no threshold voltage suffix" }
+  if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem vt]} { error "tune: $master has no threshold voltage suffix" }
   set index [lsearch -exact $order $vt]
   expr {$index < 0 || $index == [llength $order] - 1 ? "" : "$stem[lindex $order [expr {$index + 1}]]"}
 }
@@ -93,7 +93,7 @@ proc clock_arrivals {clock} {
     if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock} continue
     dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
   }
-  if {![dict size $arrivals]} { error "eco1_tune: no clock pins of $clock" }
+  if {![dict size $arrivals]} { error "tune: no clock pins of $clock" }
   return $arrivals
 }
 
@@ -122,17 +122,17 @@ proc clock_path_cells {pin} {
 # the driver of a port's net and its faster twin ("" where there is none)
 proc faster_twin {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "eco1_tune: no net on port $port" }
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "tune: no net on port $port" }
   set drivers [lmap iterm [[$bterm getNet] getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
-  if {[llength $drivers] != 1} { error "eco1_tune: $port has [llength $drivers] drivers" }
+  if {[llength $drivers] != 1} { error "tune: $port has [llength $drivers] drivers" }
   set inst [lindex $drivers 0]
   set master [[$inst getMaster] getName]
   list [$inst getName] $master [twin_of $master $::faster]
 }
 
-set report [open $out/reports/eco1_tune.txt w]
+set report [open $out/reports/tune.txt w]
 puts $report "stage $stage_name from $stage_in, corner SS, extracted parasitics, insertion aimed at $insertion_aim ps,\
-  lane windows at $lane_spread_aim ps"
+  skew at $skew_aim ps, lane windows at $lane_spread_aim ps"
 set swaps {}
 set clock_swapped 0
 set clock_left 0
@@ -141,8 +141,10 @@ foreach clock [dict keys $periods] {
   set arrivals [clock_arrivals $clock]
   set before [tcl::mathfunc::max {*}[dict values $arrivals]]
   set latest $before
+  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  puts $report [format "%-9s skew %.1f ps, earliest %.1f ps, latest %.1f ps" $clock [expr {$latest - $earliest}] $earliest $latest]
   set tried {}
-  while {$latest > $insertion_aim} {
+  while {$latest > min($insertion_aim, $earliest + $skew_aim)} {
     set pin [lindex [lsort -real -decreasing -stride 2 -index 1 $arrivals] 0]
     set chosen ""
     foreach inst [clock_path_cells $pin] {
@@ -164,9 +166,11 @@ foreach clock [dict keys $periods] {
     lappend tried $chosen
     set arrivals [clock_arrivals $clock]
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
     puts $report [format "%-9s %9.1f %9.1f  %-40s %-26s %-26s %s" $clock $before $latest $pin $chosen $master $twin]
     incr clock_swapped
   }
+  puts $report [format "%-9s skew %.1f ps after the swaps" $clock [expr {$latest - $earliest}]]
 }
 puts $report "$clock_swapped clock cells swapped, $clock_left clocks left over the aim"
 puts $report [format "%-6s %-5s %9s %9s  %-18s %-28s %-22s %s" group lane before after port cell from to]
@@ -208,7 +212,7 @@ proc worst_setup_end {} {
   foreach end [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] {
     if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} { set worst $end }
   }
-  if {$worst eq ""} { error "eco1_tune: no setup path" }
+  if {$worst eq ""} { error "tune: no setup path" }
   return $worst
 }
 puts $report [format "%-12s %9s %9s  %-40s %-26s %-26s %s" setup before after endpoint cell from to]
@@ -261,7 +265,7 @@ proc slew_violators {} {
     if {[regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
       lappend pins $pin $slew
     } elseif {[string match *VIOLATED* $line]} {
-      error "eco1_tune: unread slew line '$line'"
+      error "tune: unread slew line '$line'"
     }
   }
   return $pins
@@ -274,7 +278,7 @@ set drivers {}
 foreach {pin slew} $violators {
   set net [get_nets -of_objects [get_pins $pin]]
   set driver [get_pins -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1} { error "eco1_tune: $pin is driven by [llength $driver] pins" }
+  if {[llength $driver] != 1} { error "tune: $pin is driven by [llength $driver] pins" }
   set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
   set master [[$inst getMaster] getName]
   if {[$inst getName] in $drivers} {
@@ -295,7 +299,7 @@ puts $report "$slew_swapped drivers swapped for slew, [expr {[llength $violators
   [expr {[llength $left_over] / 2}] after"
 foreach {pin slew} $left_over { puts $report [format "%-12s %-44s %9.1f  still over the aim" slew $pin $slew] }
 close $report
-puts [exec cat $out/reports/eco1_tune.txt]
+puts [exec cat $out/reports/tune.txt]
 
 set handle [open $stage_out/swaps.txt w]
 foreach swap $swaps { puts $handle $swap }
