@@ -7,9 +7,9 @@ the L-shaped outline of :doc:`specification`, and the adapter and PHY macro fill
 Hand-off views
 --------------
 
-``make handoff`` collects the views of the release 1.1 layout (``build/eco1/``) into ``build/handoff/`` and writes
+``make handoff`` collects the views of the layout in ``build/flow/`` into ``build/handoff/`` and writes
 ``MANIFEST.txt`` beside them, which gives the size and SHA-256 of every file with the commit and the run that built
-it. ``make handoff-1.0`` does the same for the release 1.0 layout (``build/flow/``).
+it.
 ``make handoff-package FLOW_OUT=<folder> HANDOFF_OUT=<folder>`` packages a layout that is already built, with no
 flow stage run first.
 
@@ -80,7 +80,7 @@ Pad.
 
 Static IR drop inside the block is at most 3% of each rail (the specification's limit), and that is the block's
 whole share, because the drop in the die's grid down to the block's M9 pins adds to it. The analysis adds 3 mW for
-each 128x64 macro and 2 mW for each 64x64 macro (60 mW for the 24) to the workload's power. Run r16 measured 2.67% on
+each 128x64 macro and 2 mW for each 64x64 macro (60 mW for the 24) to the workload's power. Run r31 measured 2.67% on
 ``VDD`` and 2.39% on ``VSS``.
 
 Keep-out and layers over the block
@@ -125,13 +125,13 @@ late), so the chip must take that mean as the block's clock latency when it time
 rising-edge arrivals measured from the port on the final database with extracted parasitics, one corner a session,
 under the functional constraints with their derates. They include the constraints' ``BUFx2`` driver on each clock
 port and their 6 fF load on ``fwd_a`` and ``fwd_b``. ``make integration-figures`` writes them with
-``scripts/integration_figures.tcl`` into ``build/flow/reports/integration_figures_<corner>.txt``. For release
-1.1, ``make eco1-integration-figures`` writes them into ``build/eco1/reports/``. The mean arrival for the budgets
-equals the arrival that sign-off reports for each domain (278.4 and 306.1 ps at SS). Release 1.0's figures lie
-within 5.2 ps of release 1.1's (``clk_core`` late mean 297.9 ps at SS, ``clk_tx`` maximum 350.4 ps). Figures
-published before run r24 were timed without wire parasitics and are 20 to 110 ps short.
+``scripts/integration_figures.tcl`` into ``build/flow/reports/integration_figures_<corner>.txt``. The mean
+arrival for the budgets equals the arrival that sign-off reports for each domain (283.4 and 285.7 ps at SS). Release 2.0
+is a new layout, so its figures differ from release 1.1's (run r28: ``clk_core`` late mean 301.3 ps and maximum
+333.6 ps, ``clk_tx`` late mean 327.6 ps and maximum 347.7 ps at SS). Figures published before run r24 were timed
+without wire parasitics and are 20 to 110 ps short.
 
-.. list-table:: Clock arrivals, release 1.1, run r28 (ps)
+.. list-table:: Clock arrivals, release 2.0, run r31 (ps)
    :header-rows: 1
 
    * - figure
@@ -139,34 +139,33 @@ published before run r24 were timed without wire parasitics and are 20 to 110 ps
      - TT
      - FF
    * - ``clk_core``, mean arrival for the budgets
-     - 278.4
-     - 208.7
-     - 169.7
+     - 283.4
+     - 210.9
+     - 170.3
    * - ``clk_core``, late arrival, min / mean / max
-     - 272.9 / 301.3 / 333.6
-     - 200.8 / 225.0 / 256.4
-     - 160.8 / 182.3 / 214.0
+     - 265.5 / 306.6 / 341.2
+     - 193.5 / 227.4 / 263.2
+     - 153.4 / 183.0 / 222.3
    * - ``clk_tx``, mean arrival for the budgets
-     - 306.1
-     - 225.4
-     - 178.7
+     - 285.7
+     - 210.7
+     - 167.7
    * - ``clk_tx``, late arrival, min / mean / max
-     - 313.8 / 327.6 / 347.7
-     - 228.8 / 240.7 / 259.3
-     - 179.6 / 190.6 / 208.7
+     - 289.1 / 306.1 / 341.1
+     - 210.2 / 225.3 / 257.6
+     - 164.6 / 179.0 / 210.4
    * - ``clk_tx`` to ``fwd_a``, early / late
-     - 62.2 / 71.5
-     - 41.2 / 47.1
-     - 29.5 / 33.7
+     - 63.9 / 73.4
+     - 42.2 / 48.2
+     - 30.2 / 34.4
    * - ``clk_tx`` to ``fwd_b``, early / late
-     - 62.3 / 71.6
-     - 41.3 / 47.2
-     - 29.6 / 33.7
+     - 63.8 / 73.2
+     - 42.1 / 48.1
+     - 30.1 / 34.3
 
-Each clock's skew over its registers was 60.6 ps (``clk_core``) and 33.9 ps (``clk_tx``) at SS in that run. The
-``clk_tx`` maximum lay at the crossing FIFO's read clocks, whose four latest buffers release 1.1 swaps for their SLVT
-twins (runs r26 and r28). Against run r26, whose layout had the new registers off the scan chains, the ``clk_core``
-figures moved by up to 2.9 ps and the ``clk_tx`` figures by up to 0.5 ps.
+Each clock's skew over its registers was 75.7 ps (``clk_core``) and 52.1 ps (``clk_tx``) at SS in that run. The
+``clk_core`` maximum lies at channel 0's write-buffer macros and the configuration value registers, whose twelve last
+clock buffers the tuned stage swaps for their SLVT twins to keep the skew within 78 ps (82.2 ps before).
 
 Timing model
 ------------
@@ -231,8 +230,8 @@ If ``rqp_corner`` is unset or names another corner, ``read_sdc`` stops with an e
 files must keep their names, and the pins hold only for the netlist of the same hand-off. Neighbours that source the
 packaged ``budget.tcl`` get this ``at_mean_arrival`` as well, so they must not call it for their own clocks.
 
-Release 1.1's netlist holds four SLVT cells (the crossing FIFO's tuned read-clock buffers) among LVT and RVT
-cells, so a session that times the netlist flat must read the kit's SLVT libraries too; release 1.0's holds none.
+Release 2.0's netlist holds twelve SLVT cells (the tuned ``clk_core`` buffers) among LVT and RVT cells, so a session
+that times the netlist flat must read the kit's SLVT libraries too.
 
 The hand-off targets read the packaged netlist, SPEF and SDC with the kit's libraries in an OpenROAD session that
 loads no file of the sign-off command, with ``rqp_corner`` set to the session's corner, and repeat the session with
@@ -245,10 +244,13 @@ accepts an unset or unknown ``rqp_corner``. The figures are written to ``sdc_com
 Far end and link reset
 ----------------------
 
-A reset of either clock domain is a link reset, and the far end learns of it from the link. It must drop a flit
-that it has not received whole, with every request in it, and must keep and complete the requests of the flits that
+A reset of either clock domain is a link reset, and the far end learns of every one from the link reset mark, one
+``clk_tx`` cycle in which every lane valid is low and every lane data bit is one (interface, "Resets"). Normal
+operation never sends it. On the mark the far end must drop a flit that it has not received whole, with every
+request in it, and every request that it has received only in part, and must keep and complete the requests that
 it has received whole. It must drive ``credit_idle`` high only while it holds no request of this link, has no credit
-return left to send and has no flit sent before the reset still in flight. After a link reset the block places no slot
+return left to send and has no flit sent before the reset still in flight, so after a link reset only once it has
+acted on the mark. After a link reset the block places no slot
 until it samples ``credit_idle`` high, and drops the returns that arrive before, because they belong to requests sent
 before the reset. A far end that tied ``credit_idle`` high would let the block overrun its buffers after a transmit
 reset.
@@ -259,15 +261,19 @@ lane's data within the window of 500 ps of setup and 100 ps of hold at the pins,
 Resets
 ------
 
-``rst_core_n`` and ``rst_tx_n`` may be asserted and released independently and at any time after power-on. At
-power-on both must be asserted together for at least two edges of each clock. A transfer at a request
-port in the first cycle after the core reset ends is taken as usual. After power-on, the lanes stay idle until the
-first link flush has completed, a few cycles after both resets are released.
+``rst_core_n`` and ``rst_tx_n`` may be asserted and released independently and at any time after power-on. Each
+acts at the fourth edge of its own clock after the assertion, and after the release of ``rst_core_n`` the first beat
+is transferred at the sixth ``clk_core`` edge (interface, "Resets"). The requesters must be reset with
+``rst_core_n`` or abandon the packets that a core reset cuts. At power-on both resets must be asserted together for
+at least four edges of each clock. The lanes are undefined until the fourth ``clk_tx`` edge with ``rst_tx_n`` low,
+so the PHY must not take a flit from them before that edge, for example by starting the link only after
+``rst_tx_n`` is released. After power-on the lanes stay idle, apart from the link reset mark, until the first link
+flush has completed, a few cycles after both resets are released.
 
 Power
 -----
 
-In run r16 the block drew 197.6 mW at TT under the testbench's sustained workload, of which 176.6 mW are the macros'
+In run r31 the block drew 198.0 mW at TT under the testbench's sustained workload, of which 176.6 mW are the macros'
 Liberty figures. The macros have a typical view only, so the figure is an estimate. It also leaves out glitch power,
 because the activity comes from a simulation without cell delays.
 
@@ -277,62 +283,62 @@ Scan
 Eight chains run from ``scan_in[c]`` to ``scan_out[c]``, each on one clock. In shift, ``scan_en`` is high, both
 clocks run at 10 ns from the tester and every clock gate is held open. In functional mode ``scan_en`` must be held
 low. The constraints hold ``scan_en`` at 1 in ``shift`` and at 0 in ``func``, so neither mode times its change, and
-it must change only while both clocks are stopped. The four flip-flops of the two reset synchronizers are on no
-chain, and no chain ends on a synchronizer's first stage. ``reports/scan_chain_order.txt`` gives each chain's
+it must change only while both clocks are stopped. The two flip-flops of each reset synchronizer that the reset
+input sets are on no chain, and no chain ends on a synchronizer's first stage. ``reports/scan_chain_order.txt`` gives each chain's
 flip-flops from ``scan_in`` to ``scan_out``.
 
-Release 1.1 adds 40 scan flip-flops to the ``clk_core`` chains and cuts them again into equal chains, so its chain
-order differs from release 1.0's and patterns must be generated from release 1.1's own
-``reports/scan_chain_order.txt`` and netlist.
+Each release has its own chain order, and patterns must be generated from its own ``reports/scan_chain_order.txt``
+and netlist. Release 2.0's chains hold three more flip-flops in each domain than release 1.1's, those of the reset
+synchronizers.
 
-.. list-table:: Scan chains, release 1.0 (run r16) and release 1.1 (run r28)
+.. list-table:: Scan chains, release 1.1 (run r28) and release 2.0 (run r31)
    :header-rows: 1
 
    * - chain
      - clock
      - ports
-     - flip-flops, 1.0
      - flip-flops, 1.1
+     - flip-flops, 2.0
    * - 0
      - ``clk_core``
      - ``scan_in[0]``, ``scan_out[0]``
-     - 1,219
+     - 1,225
      - 1,225
    * - 1
      - ``clk_core``
      - ``scan_in[1]``, ``scan_out[1]``
-     - 1,219
      - 1,224
+     - 1,225
    * - 2
      - ``clk_core``
      - ``scan_in[2]``, ``scan_out[2]``
-     - 1,219
      - 1,224
+     - 1,225
    * - 3
      - ``clk_core``
      - ``scan_in[3]``, ``scan_out[3]``
-     - 1,218
      - 1,224
+     - 1,225
    * - 4
      - ``clk_core``
      - ``scan_in[4]``, ``scan_out[4]``
-     - 1,218
+     - 1,224
      - 1,224
    * - 5
      - ``clk_core``
      - ``scan_in[5]``, ``scan_out[5]``
-     - 1,218
+     - 1,224
      - 1,224
    * - 6
      - ``clk_core``
      - ``scan_in[6]``, ``scan_out[6]``
-     - 1,218
+     - 1,224
      - 1,224
    * - 7
      - ``clk_tx``
      - ``scan_in[7]``, ``scan_out[7]``
      - 601
-     - 601
+     - 604
 
 Spare cells and changes after hand-off
 --------------------------------------
@@ -347,7 +353,7 @@ nearest to it. Every spare instance is named ``spare_r<row>_c<column>_<kind>`` (
 16.2 um grid, 490 cells in all, about 1% of the synthesized netlist.
 
 Every build also repairs hold and setup after routing, in the ECO stage (``make eco``, ``flow/eco.tcl``) between
-routing and the final stage. On extracted parasitics it adds and resizes cells, legalises with only those cells free
+routing and the tuned stage. On extracted parasitics it adds and resizes cells, legalises with only those cells free
 to move, updates the global route of the changed nets and routes every signal net again in detail. It belongs to the flow that made the hand-off and changes base layers,
 so it is no metal-only change.
 

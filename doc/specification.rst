@@ -50,9 +50,17 @@ each domain. No chain mixes clocks, and no chain ends on a synchronizer's first 
 Resets
 ~~~~~~
 
-``rst_core_n`` and ``rst_tx_n`` each enter a two-stage reset synchronizer of their own domain (asynchronous assertion,
-synchronous release). Every other flip-flop has a synchronous reset or none, so every flip-flop can be a scan
-flip-flop, since no ASAP7 scan flip-flop has an asynchronous reset. Data registers whose valid bits are reset have
+``rst_core_n`` and ``rst_tx_n`` each enter a reset synchronizer of their own domain. Its first two flip-flops are set
+by the input at once and released synchronously, so they hold an assertion of any length until two edges after its
+release. Two plain flip-flops synchronize their output again (``reset_early``), and a third follows (``reset``), so
+the assertion too reaches the logic only on a clock edge. ``reset`` is the synchronous reset of every register of
+the domain and closes the crossing FIFO's writes, and static timing holds each of these endpoints to it, so all of
+them take a reset at one edge, the fourth after the assertion. A reset that reached some of them between edges
+could land on both sides of one edge, write a flit pointer without its header, or count a flit as sent whose last
+beat was cleared. ``reset_early`` clears ``ready`` and the status port one edge ahead, so that no port transfers at
+the edge at which the logic takes its reset. Every flip-flop but the first two of each synchronizer has a
+synchronous reset or none, so every such flip-flop can be a scan flip-flop, since no ASAP7 scan flip-flop has an
+asynchronous reset. Data registers whose valid bits are reset have
 no reset of their own. The two FIFO pointers are not reset by their domain's reset either. The link flush sets them
 to zero, as described below.
 
@@ -103,7 +111,7 @@ pointer is reset by its own domain's reset. The flush zeroes both.
      - lanes idle
      - release, when the request is seen low, after zeroing both pointers
    * - release
-     - three cycles, then the acknowledge falls
+     - three cycles, the first of which sends the link reset mark, then the acknowledge falls
      - run
    * - wait
      - reached from a transmit reset, with the restart high and the acknowledge as it was. An abandoned flit's read
@@ -121,10 +129,16 @@ shorter than a period of the receiving clock. A pointer that a reset cleared at 
 compare a cleared write pointer with its old read pointer, find flits that are not there, and send an old flit
 again (the second review, S5). Whenever the transmit side stands still, its read pointer equals the count of flits
 sent, so the core side knows exactly which requests were lost. After a core reset the transmit side may still start
-a flit until the request reaches it. The first beat of such a flit is launched at most one ``clk_core`` period and
-four ``clk_tx`` periods (6.4 ns) after the assertion. At power-on both resets must
-overlap for at least two edges of each clock (the protocol model's F5 and F6 show a lost-and-sent flit with one
-edge).
+a flit until the request reaches it. The first beat of such a flit is launched at most four ``clk_core`` periods and
+four ``clk_tx`` periods (9.8 ns) after the assertion: up to four core periods until the reset acts and sets the
+request, and up to four transmit periods through the request's synchronizer and the FIFO read. At power-on both resets must
+overlap for at least four edges of each clock, so that both domains are in reset together for at least two edges of
+each, whichever acts first (the protocol model's F5 and F6 show a lost-and-sent flit with one edge).
+
+Every flush passes the transmit side's release state after the drain has ended the last flit, so the link reset
+mark follows every link reset and comes before the next flit. Without it, a reset that cut no flit would look to
+the far end like the idle gap between two flits, which can fall inside a write. The far end would keep the write's
+first slots, wait for the rest, and never raise ``credit_idle``, so the link would stop.
 
 While the flush runs, the core side places nothing. The scheduler, slot streams, packer, beat register and header
 register return to their reset state, the write in progress goes back to its command slot and the flit sequence
@@ -508,10 +522,40 @@ ECO's database.
 In run r16 the stage added 29 buffers for slew and 1,237 hold cells (1,266 cells), routed again with no violation,
 and sign-off read hold slack of +27.9, +20.2 and +15.4 ps at SS, TT and FF and setup slack of +23.1 ps at SS.
 
+Tuned stage
+-----------
+
+The tuned stage follows the post-route ECO stage (``flow/tune.tcl``). It times the routed database at SS with
+extracted parasitics, under the functional constraints with their derates, and swaps cells for twins of the same
+footprint and pins, so nothing moves and no wire changes. First, for each clock whose latest register or macro clock
+pin lies later than 348 ps (the insertion limit less a margin for fill), it walks back from that pin through the
+clock cells and swaps the nearest one that has a faster twin (RVT to LVT, LVT to SLVT), so that as few other pins as
+possible move, and repeats until the latest pin meets the aim or no cell is left. Then it takes each lane whose
+window is wider than 58 ps (60 ps less the same margin) and swaps the output driver of the bit that sets the
+window's wider side for its LVT twin. Then, while the worst setup path misses 17 ps (a margin of 15 ps less the
+same 2 ps), it swaps the cell with the longest delay on that path that has an LVT twin. Last, it reads the pins
+whose slew exceeds 313.6 ps (the kit's 320 ps less 2%) and swaps each one's driver for its LVT twin. The swaps are
+chosen in one session and applied in another that does not extract, because extraction rewrites the session's wires
+and drops the router's patch shapes. This stage and every session that reads its layout (finishing, views, own
+checks, hand-off) read the SLVT views as well as LVT and RVT (``VT_TAGS``); the stages before it read LVT and RVT
+only. A twin that the session has no views for stops the stage.
+
+Release 1.0's layout, built without this stage, missed the ``clk_tx`` insertion delay (350.4 ps) and the window of
+lane a5 (67.1 ps) at SS. Release 1.1 added the stage to its ECO, where run r28 swapped the ``BUFx12f`` read-clock
+buffers of four crossing FIFO macros for their SLVT twins (``clk_tx`` insertion 351.3 to 347.7 ps), one inverter
+(lane a5 64.3 to 57.6 ps), two cells of a setup path (-2.4 to +24.3 ps) and one scan enable leaf buffer for slew.
+The stage also lowers a clock's insertion aim to its earliest pin plus 78 ps (the skew limit of 80 ps less the
+same margin), so that the same swaps bring a clock's skew within its limit. In run r31 (release 2.0) it found every
+lane window, setup path and slew within its aim, and swapped the last buffer ahead of twelve groups of the latest
+``clk_core`` pins (channel 0's write-buffer macros and the configuration value registers, behind long last wires) for
+their SLVT twins, which brought the ``clk_core`` skew at SS from 82.2 to 75.7 ps and its insertion delay from 347.7
+to 341.2 ps.
+
 Functional ECO of release 1.1
 -----------------------------
 
-Release 1.1 patches release 1.0's final database (``eco/eco.mk``). The patch logic is placed on the released nets
+Release 1.1 patched release 1.0's final database (``eco/eco.mk``, which runs at commit 2c032c1). Release 2.0 is
+laid out anew from its RTL by the flow, so these stages are outside its build. The patch logic is placed on the released nets
 with every released cell locked; each new register takes a leaf of the ungated ``clk_core`` register tree. Each new
 register is also the scan twin (``SDFHx1``) of its flip-flop and joins the scan chains (``eco/eco1_scan.tcl``): it
 goes into release 1.0's ``clk_core`` order right after the released register nearest to it (never after a
@@ -544,28 +588,7 @@ nets exactly as in release 1.0 (the 12 leaves that new registers joined, and 16 
 clock figures lie within 0.3 ps of release 1.0's for ``clk_tx`` and up to 3.4 ps lower for ``clk_core``. Run r20,
 which routed the clock nets again with the rest, had moved them by up to 5.1 ps.
 
-The last stage times the routed database at SS with extracted parasitics, under the functional constraints with
-their derates, and swaps cells for twins of the same footprint and pins, so nothing moves and no wire changes.
-First, for each clock whose latest register or macro clock
-pin lies later than 348 ps (the insertion limit less a margin for fill), it walks back from that pin through the
-clock cells and swaps the nearest one that has a faster twin (RVT to LVT, LVT to SLVT), so that as few other pins as
-possible move, and repeats until the latest pin meets the aim or no cell is left. Then it takes each lane whose window
-is wider than 58 ps (60 ps less the same margin) and swaps the output driver of the bit that sets the window's wider
-side for its LVT twin. Then, while the worst setup path misses 17 ps (release 1.1's bar of +15 ps at SS less the
-same margin), it swaps the cell with the longest delay on that path that has an LVT twin. Last, it reads the pins
-whose slew exceeds 313.6 ps (the kit's 320 ps less 2%) and swaps each one's driver for its LVT twin. The route
-after a repair routes every signal net again, so the timing after it has been read by no repair; in run r28 it left
-one path at -2.4 ps and nine scan enable pins up to 4.2 ps over the slew limit, which the last two steps mended. The
-swaps are chosen in one session and applied in another that does not extract, because
-extraction rewrites the session's wires and drops the router's patch shapes. This stage and every session that reads
-its layout (finishing, views, own checks, hand-off) read the SLVT views as well as LVT and RVT (``VT_TAGS``); the
-stages before it, and release 1.0, read LVT and RVT only. A twin that the session has no views for stops the stage.
-In run r26 it swapped the ``BUFx12f`` read-clock buffers of the crossing FIFO's macros ``u_beat7``, ``u_beat6``,
-``u_beat0`` and ``u_beat1`` for their SLVT twins, which brought the ``clk_tx`` insertion delay from 351.1 to 347.2 ps,
-now set by the lane registers, and one inverter, which brought lane a5 from 62.3 to 52.8 ps (run r24: 62.1 to 52.5
-ps, before the clock swaps). Sign-off's setup and hold slack did not change. In run r28 it made the same four clock
-swaps (351.3 to 347.7 ps) and the same lane swap (lane a5 64.3 to 57.6 ps), two setup swaps (-2.4 to +24.3 ps) and
-one slew swap, of the scan enable leaf buffer ``scan_enable_leaf_buffer_100``.
+The ECO's last stage is the tuned stage (see "Tuned stage"), which release 2.0's flow took over.
 
 Power
 -----
