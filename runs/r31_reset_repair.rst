@@ -182,5 +182,27 @@ The recovery check of the synchronizers' set pins passed with 1,093.7 ps at SS (
 reset reaching only its two set flip-flops. The two surviving mutants are release 1.0's (the write window's direct
 match and the slot stream's read bypass term).
 
-Not run: a fresh clone of this commit with an empty build folder (the layout above was built in this checkout's
-build folder, from synthesis on, by the committed scripts), and the hand-off package.
+``signoff run signoff/drumlin_rqp.toml --release`` on the same layout, after commit 58fb18a had added the renewed
+figures, compared them::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS drumlin_rqp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report gives ``release: true`` and nothing not run. The project's own pending row ``lane_lag_aim`` did not stop
+it.
+
+Hand-off
+--------
+
+``make handoff RUN=r31`` on the clean tree of commit 58fb18a collected the views, compared the packaged SDC with the
+project's and read the LEF, the three Liberty views and the GDS back::
+
+   handoff: packaged SDC agrees with the project's within 0.5 ps in func, shift at SS, TT, FF
+   handoff: drumlin_rqp.lef loads, 1502 signal pins as the netlist's ports
+   handoff: drumlin_rqp_SS.lib loads, cell drumlin_rqp
+   handoff: /work/main/build/handoff/MANIFEST.txt, 16 files, run r31, tree 58fb18a
+
+The pin map page written from this run's LEF differs from run r28's only in the run it names.
+
+Not run here: a rebuild of this layout from a fresh clone with an empty build folder (the layout above was built in
+this checkout's build folder, from synthesis on, by the committed scripts).

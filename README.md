@@ -47,12 +47,13 @@ patches and sign-off configuration stay in `eco/`, outside the build and CI: the
 
 **Release 2.0 gives SIGNOFF PASS** on the layout of run r31 (`runs/r31_reset_repair.rst`): `signoff run
 signoff/drumlin_rqp.toml --record` gave `SIGNOFF PASS drumlin_rqp: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record`, with the lock compared, and wrote its figures to `runs/signoff.csv`.
-Every own check passes on the layout (lane windows, clocks, SLVT share, scan shift). The tuned stage swapped twelve
+rebuilt, levels, faults, record`, with the lock compared, and wrote its figures to `runs/signoff.csv`. `--release`
+on the same layout then gave `SIGNOFF PASS drumlin_rqp: 29 passed`, with the record compared (22 of 22). Every own check passes on the layout (lane windows, clocks, SLVT share, scan shift). The tuned stage swapped twelve
 `clk_core` buffers for their SLVT twins, which brought the `clk_core` skew at SS from 82.2 ps, over the 80 ps limit,
 to 75.7 ps.
 
-The hand-off package is built by `make handoff RUN=<run>` into `build/handoff/`. Its SDC for `func` and `shift` is
+The hand-off package is built by `make handoff RUN=<run>` into `build/handoff/` (run r31 built release 2.0's from
+commit 58fb18a). Its SDC for `func` and `shift` is
 standalone: it sources only the `budget.tcl` beside it, whose own `at_mean_arrival` takes the reference register
 that the sign-off command chose on the layout for each mode and corner, once the session sets `rqp_corner`
 (integration notes, "Hand-off views"). The read-back loads the netlist, Liberty, SPEF and each packaged SDC in a plain
