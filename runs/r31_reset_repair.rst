@@ -204,5 +204,4 @@ project's and read the LEF, the three Liberty views and the GDS back::
 
 The pin map page written from this run's LEF differs from run r28's only in the run it names.
 
-Not run here: a rebuild of this layout from a fresh clone with an empty build folder (the layout above was built in
-this checkout's build folder, from synthesis on, by the committed scripts).
+Run r32 rebuilt this layout from a fresh clone with an empty build folder (``runs/r32_clone.rst``).

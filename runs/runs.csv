@@ -28,3 +28,4 @@ r27_eco1_clone,a617ead,final,34.3,0.0,15.0,0,0,8655,62185
 r28_eco1_scan,efbc355,final,24.3,0.0,13.5,0,0,8663,62234
 r30_eco1_clone,88d022e,final,24.3,0.0,13.5,0,0,8663,62234
 r31_reset_repair,cef391c,final,39.1,0.0,17.0,0,0,8713,62678
+r32_clone,58fb18a,final,39.1,0.0,17.0,0,0,8713,62678

@@ -142,14 +142,16 @@ spare groups, a post-route ECO stage and the tuned stage, the hand-off package w
 integration notes with a generated pin map, and the project's own checks (lane window, clocks, SLVT and utilization,
 scan shift, four-state simulation, floorplan and spare cells), which read extracted parasitics. Release 1.1's order
 frontier (runs r19 to r30). Release 2.0's reset repair (design review R1 and R2) with its four bench runs, seen
-failing on release 1.1's RTL, its interface and specification text, and its layout and sign-off (run r31).
+failing on release 1.1's RTL, its interface and specification text, and its layout and sign-off (run r31). A fresh
+clone of commit 58fb18a with an empty build folder rebuilt run r31's layout byte for byte and gave SIGNOFF PASS with
+the record compared, and `.ci/run` on a fresh clone with an empty `HOME` gave 5 passed, 0 failed (run r32,
+`runs/r32_clone.rst`).
 
 Open:
 - The project's own pending row `lane_lag_aim`: the lane lag at SS starts at 273.0 ps, inside the PHY's window of
   110 to 803 ps but below the plan's aim of 320 ps.
-- Not run for release 2.0: a rebuild from a fresh clone with an empty build folder (run r31 was built from
-  synthesis on in this checkout's build folder, by the committed scripts), and flat timing of the die (the hold
-  margin of 10 ps rests on the 4 to 6 ps that `signoff help closing` reports for other blocks).
+- Flat timing of the die was not run: the hold margin of 10 ps rests on the 4 to 6 ps that `signoff help closing`
+  reports for other blocks.
 
 Known weaknesses:
 - The bench cannot probe inside the block, so a reset net that reaches its endpoints at different times is not
@@ -176,8 +178,9 @@ Known weaknesses:
   keep their names.
 - After a transmit reset the bench's drain wait does not wait for writes that the model marks as possibly lost;
   the phases that need them wait for them themselves.
-- The TT Liberty view's fall arc of `fwd_a` and `fwd_b` differed between two builds of release 1.1 from identical
-  inputs (runs r24 and r25), for no cause found; release 2.0's views were built once.
+- The TT Liberty view's fall arc of `fwd_a` and `fwd_b` against their own rising edge differs between builds from
+  identical inputs (release 2.0: -31.6 ps in run r31 and +3.2 ps in run r32 at the smallest load; release 1.1: runs
+  r24 and r25), while every other arc and the SS and FF views are identical. Its cause was not found.
 
 ## How to run
 
