@@ -244,16 +244,17 @@ accepts an unset or unknown ``rqp_corner``. The figures are written to ``sdc_com
 Far end and link reset
 ----------------------
 
-A reset of either clock domain is a link reset, and the far end learns of every one from the link reset mark, one
-``clk_tx`` cycle in which every lane valid is low and every lane data bit is one (interface, "Resets"). Normal
-operation never sends it. On the mark the far end must drop a flit that it has not received whole, with every
-request in it, and every request that it has received only in part, and must keep and complete the requests that
-it has received whole. It must drive ``credit_idle`` high only while it holds no request of this link, has no credit
-return left to send and has no flit sent before the reset still in flight, so after a link reset only once it has
-acted on the mark. After a link reset the block places no slot
-until it samples ``credit_idle`` high, and drops the returns that arrive before, because they belong to requests sent
-before the reset. A far end that tied ``credit_idle`` high would let the block overrun its buffers after a transmit
-reset.
+A reset of either clock domain is a link reset. It runs a link flush, or joins the flush that the core side is
+ending, and the far end learns of every flush from the link reset mark, one ``clk_tx`` cycle in which every lane
+valid is low and every lane data bit is one (interface, "Link flush"). Normal operation never sends it. A core
+reset that joins a flush whose mark has already been sent gets no mark of its own, and nothing is sent between that
+mark and the first flit after the core reset. On the mark the far end must drop a flit that it has not received
+whole, with every request in it, and every request that it has received only in part, and must keep and complete
+the requests that it has received whole. It must drive ``credit_idle`` high only while it holds no request of this
+link, has no credit return left to send and has no flit sent before the reset still in flight, so after a link
+reset only once it has acted on the mark. After a link reset the block places no slot until it samples
+``credit_idle`` high, and drops the returns that arrive before, because they belong to requests sent before the
+reset. A far end that tied ``credit_idle`` high would let the block overrun its buffers after a transmit reset.
 
 The PHY captures lane data on the rising edge of the forwarded clock that follows the launch. The block keeps each
 lane's data within the window of 500 ps of setup and 100 ps of hold at the pins, at SS and FF.

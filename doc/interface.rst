@@ -513,10 +513,12 @@ A link reset runs a flush between the two domains:
 
 The link reset mark is one ``clk_tx`` cycle in which every lane valid is low and every lane data bit is one. Normal
 operation never sends it, since lane data is zero whenever valid is low, and it spends no credit. It follows every
-link reset, whether or not the reset cut a flit, and comes before the first flit after the reset. The far end
-learns of every link reset from the mark. On the mark it drops a flit that it has not received whole, with every
-request in it, and every request that it has received only in part (a write whose remaining data slots were in a
-flit that was not sent), and keeps and completes the requests that it has received whole.
+link flush, whether or not the reset cut a flit, and comes before the first flit after it. A core reset that acts
+while the core side ends a flush joins that flush. If that flush's mark has already been sent, no mark follows the
+core reset, and nothing is sent between that mark and the first flit after the core reset. The far end learns of
+every link flush from the mark. On the mark it drops a flit that it has not received whole, with every request in
+it, and every request that it has received only in part (a write whose remaining data slots were in a flit that was
+not sent), and keeps and completes the requests that it has received whole.
 
 A reset of ``clk_core`` resets the whole core domain. Buffers are emptied, registers take their reset values and the
 counts restart at zero. The transmit side finishes its started flit and drops the rest.

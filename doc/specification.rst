@@ -136,9 +136,12 @@ overlap for at least four edges of each clock, so that both domains are in reset
 each, whichever acts first (the protocol model's F5 and F6 show a lost-and-sent flit with one edge).
 
 Every flush passes the transmit side's release state after the drain has ended the last flit, so the link reset
-mark follows every link reset and comes before the next flit. Without it, a reset that cut no flit would look to
-the far end like the idle gap between two flits, which can fall inside a write. The far end would keep the write's
-first slots, wait for the rest, and never raise ``credit_idle``, so the link would stop.
+mark follows every flush and comes before the next flit. A core reset that acts while the core side is in clear
+joins the flush that is ending. If that flush's mark has already been sent, no mark follows the core reset, and
+nothing is sent between that mark and the first flit after the core reset, since the core side writes nothing into
+the FIFO in clear. Without the mark, a reset that cut no flit would look to the far end like the idle gap between
+two flits, which can fall inside a write. The far end would keep the write's first slots, wait for the rest, and
+never raise ``credit_idle``, so the link would stop.
 
 While the flush runs, the core side places nothing. The scheduler, slot streams, packer, beat register and header
 register return to their reset state, the write in progress goes back to its command slot and the flit sequence

@@ -300,7 +300,7 @@ module rqp_crossing_fifo (
   end
 
   // Every flush passes RELEASE, after the drain has ended the last flit and before the next one can start. Its
-  // first cycle sends the link reset mark, so the far end learns of every link reset, one that cut no flit too.
+  // first cycle sends the link reset mark, so the far end learns of every flush, one that cut no flit too.
   assign link_mark = (tx_state == TX_RELEASE) && (tx_count == 2'd0);
 
   assign pointer_clear = ((tx_state == TX_ACKED) || ((tx_state == TX_WAIT) && tx_ack)) && !flush_request_tx;

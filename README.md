@@ -19,38 +19,28 @@ cells, ECO and tuned stages, power), `interface.rst` (ports, formats, registers,
 
 ## Release 2.0
 
-Release 2.0 repairs the reset handling of release 1.1's RTL, which was found faulty in simulation in two ways
-(design review R1 and R2):
+In release 2.0 each reset acts on the fourth edge of its own clock after the assertion. Each reset synchronizer
+synchronizes the assertion as well as the release, so every register and macro enable of a domain takes its reset
+at that one edge, to which static timing holds the reset net, and `ready` and the status port fall one edge earlier
+(interface, "Resets"). The link reset mark, one `clk_tx` cycle with every lane valid low and every lane data bit
+one, follows every link flush and comes before the first flit after it, so the far end learns of every flush, one
+that cut no flit too. A core reset that acts while the core side ends a flush joins that flush (interface, "Link
+flush"). Design review R1 and R2 give the cases, and the bench runs `reset_ports`, `reset_beats`, `reset_sweep` and
+`reset_gap` test them (`runs/r31_reset_repair.rst`).
 
-- A reset's assertion reached the logic between clock edges. The reset synchronizer set its output at once, every
-  register took that signal as a synchronous reset or as data, and the crossing FIFO gated its macros' write
-  enables with it, so nothing bounded where an assertion landed against an edge. A port could transfer a beat at
-  an edge at which the logic behind it was already in reset, the lanes stayed valid while the transmit logic was in
-  reset, and with the reset net later at some endpoints than at others the FIFO could step its write pointer past a
-  header that it never wrote, or count a flit as sent whose last beat was cleared.
-- A link reset that cut no flit was invisible to the far end. Coming in the idle gap between two flits inside a
-  write, it left the far end holding the write in part, so `credit_idle` never rose and the link stopped.
-
-Each reset synchronizer now synchronizes the assertion as well as the release, so that every register and macro
-enable of a domain takes a reset at one edge that static timing holds it to, the fourth after the assertion, and
-`ready` and the status port fall one edge earlier. After every link flush the transmit side sends the link reset
-mark, one `clk_tx` cycle with every lane valid low and every lane data bit one, from which the far end learns of
-every link reset (interface, "Resets"). The bench runs `reset_ports`, `reset_beats`, `reset_sweep` and `reset_gap` fail on release 1.1's RTL and pass on
-release 2.0's (`runs/r31_reset_repair.rst`).
-
-The change reaches the reset net of every register, the lane registers and the request and status ports, so release
-2.0 is laid out anew from its RTL by the project's flow rather than patched onto release 1.1's database. The flow is
-release 1.0's with the tuned stage that release 1.1 introduced (`flow/tune.tcl`, between the post-route ECO stage
-and the finishing stage), and its RTL and bench carry release 1.1's order frontier. Release 1.1's ECO scripts,
-patches and sign-off configuration stay in `eco/`, outside the build and CI: they run at commit 2c032c1, where
-`make signoff` builds release 1.0 and `make signoff-eco1` release 1.1.
+Release 2.0 is laid out from its RTL by the project's flow, which is release 1.0's with the tuned stage
+(`flow/tune.tcl`, between the post-route ECO stage and the finishing stage). Its RTL and bench carry release 1.1's
+order frontier. Release 1.1's ECO scripts, patches and sign-off configuration stay in `eco/`, outside the build and
+CI: they run at commit 2c032c1, where `make signoff` builds release 1.0 and `make signoff-eco1` release 1.1.
 
 **Release 2.0 gives SIGNOFF PASS** on the layout of run r31 (`runs/r31_reset_repair.rst`): `signoff run
 signoff/drumlin_rqp.toml --record` gave `SIGNOFF PASS drumlin_rqp: 28 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults, record`, with the lock compared, and wrote its figures to `runs/signoff.csv`. `--release`
-on the same layout then gave `SIGNOFF PASS drumlin_rqp: 29 passed`, with the record compared (22 of 22). Every own check passes on the layout (lane windows, clocks, SLVT share, scan shift). The tuned stage swapped twelve
-`clk_core` buffers for their SLVT twins, which brought the `clk_core` skew at SS from 82.2 ps, over the 80 ps limit,
-to 75.7 ps.
+on the same layout then gave `SIGNOFF PASS drumlin_rqp: 29 passed`, with the record compared (22 of 22). Every own
+check passes on the layout (lane windows, clocks, SLVT share, scan shift). Run r31 was built from the RTL of commit
+7028745; the RTL here differs from it in one comment of `rqp_crossing_fifo`, and its synthesis gives run r31's
+netlist byte for byte (sha256 19bf86e3). The tuned stage swapped twelve `clk_core` buffers for their SLVT twins,
+which brought the `clk_core` skew at SS from 82.2 ps, over the 80 ps limit, to 75.7 ps.
 
 The hand-off package is built by `make handoff RUN=<run>` into `build/handoff/` (run r31 built release 2.0's from
 commit 58fb18a). Its SDC for `func` and `shift` is
