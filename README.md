@@ -129,13 +129,17 @@ copy, under its own sign-off configuration with the same limits.
 Closed: the specification and review table, the protocol models, the full-size RTL with its independent testbench,
 the constraints by mode, the flow from synthesis to GDS with a fixed outline, scan, clock trees, port buffers, 70
 spare groups, a post-route ECO stage and the tuned stage, the hand-off package with its manifest and read-back, the
-integration notes with a generated pin map, and the project's own checks (lane window, clocks, SLVT and utilization,
-scan shift, four-state simulation, floorplan and spare cells), which read extracted parasitics. Release 1.1's order
-frontier (runs r19 to r30). Release 2.0's reset repair (design review R1 and R2) with its four bench runs, seen
-failing on release 1.1's RTL, its interface and specification text, and its layout and sign-off (run r31). A fresh
-clone of commit 58fb18a with an empty build folder rebuilt run r31's layout byte for byte and gave SIGNOFF PASS with
-the record compared, and `.ci/run` on a fresh clone with an empty `HOME` gave 5 passed, 0 failed (run r32,
-`runs/r32_clone.rst`).
+integration notes with a generated pin map, and the project's own checks (lane window, clocks, SLVT and
+utilization, scan shift, four-state simulation, floorplan and spare cells), which read extracted parasitics.
+Release 1.1's order frontier (runs r19 to r30). Release 2.0's reset repair (design review R1 and R2) with its four
+bench runs, seen failing on release 1.1's RTL, its interface and specification text, and its layout and sign-off
+(run r31). A fresh clone of commit 58fb18a with an empty build folder rebuilt run r31's layout byte for byte and
+gave SIGNOFF PASS with the record compared, and `.ci/run` on a fresh clone with an empty `HOME` gave 5 passed, 0
+failed (run r32, `runs/r32_clone.rst`). The documents state that the link reset mark follows every link flush, and
+that a core reset that acts while the core side ends a flush joins it (commit 286f056). On that tree synthesis
+gives run r31's netlist byte for byte, `--release` on run r31's layout gives SIGNOFF PASS with the lock and the
+record compared, and `.ci/run` on a fresh clone with an empty `HOME` gives 5 passed, 0 failed (run r33,
+`runs/r33_mark_wording.rst`).
 
 Open:
 - The project's own pending row `lane_lag_aim`: the lane lag at SS starts at 273.0 ps, inside the PHY's window of
